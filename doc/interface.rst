@@ -1,0 +1,363 @@
+Tegmine-TL1 interface
+=====================
+
+Tegmine-TL1 is a read-only 16 KB texture L1 cache with 64-byte lines. It
+takes read requests from the texture address and filter unit on the north
+edge, returns 32 bytes per read, and fetches missing lines from the L2 fabric
+stop on the south edge. Two copies of the cache run two cycles apart and a
+comparator checks them; faults go to the safety island on the east edge.
+Everything in this document is seen at the ports of ``tegmine_tl1``. It is
+written so that a testbench can be built from it without reading the RTL.
+
+All ports are synchronous to the rising edge of ``clk``. Every functional
+port is registered at the block edge: inputs go straight into flops and
+outputs come straight from flops.
+
+Ports
+-----
+
+========================== ===== ===== ===== =================================================
+Port                       Dir   Width Edge  Description
+========================== ===== ===== ===== =================================================
+``clk``                    in    1     north clock, 1.0 GHz (10 ns in scan shift)
+``rst_n``                  in    1     north reset, active low, asynchronous to ``clk``
+``req_valid``              in    1     north request valid
+``req_ready``              out   1     north request ready
+``req_addr``               in    37    north byte address, or register number and value
+``req_id``                 in    6     north tag returned with the response
+``req_type``               in    2     north 0 read, 1 configuration write, 2 status read, 3 reserved
+``resp_valid``             out   1     north response valid
+``resp_ready``             in    1     north response ready
+``resp_data``              out   256   north response data
+``resp_id``                out   6     north ``req_id`` of the request answered
+``miss_valid``             out   1     south miss request valid
+``miss_ready``             in    1     south miss request ready
+``miss_addr``              out   31    south line address (byte address bits 36 to 6)
+``miss_id``                out   5     south miss entry, returned with the fill beats
+``fill_valid``             in    1     south fill beat valid
+``fill_ready``             out   1     south fill beat ready
+``fill_data``              in    256   south fill beat data
+``fill_id``                in    5     south ``miss_id`` of the miss that the beat answers
+``fill_beat``              in    1     south beat number
+``fault_valid``            out   1     east  fault report valid
+``fault_ready``            in    1     east  fault report ready
+``fault_level``            out   2     east  1 corrected, 2 uncorrectable, 3 lockstep mismatch
+``fault_syndrome``         out   8     east  details of the report
+``scan_en``                in    1     east  scan shift enable
+``scan_in``                in    16    east  scan chain inputs
+``scan_out``               out   16    east  scan chain outputs
+========================== ===== ===== ===== =================================================
+
+Handshakes
+----------
+
+Every interface is valid/ready. A transfer happens at a rising edge where
+both ``valid`` and ``ready`` are high. Once a sender raises ``valid`` it
+holds ``valid`` and the payload until the transfer, with two exceptions:
+a reset withdraws every output ``valid`` of the block, and a pending fault
+report can be raised to level 3 (see Fault reports). ``ready`` may change in
+any cycle and may depend on nothing but the block's own state. The block
+never waits for its own ``valid`` to be accepted before raising ``ready``
+on another port.
+
+``req_ready`` comes from a flop. The intake has a two-entry skid buffer, so
+``req_ready`` falls one cycle after the block runs out of room, and a
+request offered in that cycle is still taken. At full rate the block takes
+one request per cycle.
+
+``fill_ready`` is high in every cycle in which the block is out of reset,
+including the initialization after reset. A fill beat is written in
+whatever cycle it arrives.
+
+Requests
+--------
+
+=========== =================== ======================================================
+``req_type`` Name                Effect and response
+=========== =================== ======================================================
+0           read                returns the 32 bytes at ``req_addr[36:5]``; bits 4 to 0 are ignored
+1           configuration write writes register ``req_addr[36:32]`` with ``req_addr[31:0]``; zero data
+2           status read         returns the status word below
+3           reserved            no effect other than a count; zero data
+=========== =================== ======================================================
+
+Every request gets exactly one response, and responses leave in request
+order, whatever their type and whether a read hits or misses. A read
+returns the bytes of the line as the L2 holds it: byte ``i`` of
+``resp_data`` (bits ``8i+7`` to ``8i``) is the byte at address
+``{req_addr[36:5], 5'b0} + i``.
+
+IDs are not checked for uniqueness; the block returns ``req_id`` unchanged
+with the response.
+
+Address split
+-------------
+
+============ ========= ==================================
+Field        Bits      Use
+============ ========= ==================================
+tag          36 to 12  25 bits, compared in the tag lookup
+set          11 to 6   64 sets of 4 ways
+bank         5         which half of the line (bank 0 or 1)
+offset       4 to 0    ignored
+============ ========= ==================================
+
+Timing of a hit
+---------------
+
+A read that hits, with no other request in the block and ``resp_ready``
+high, is answered with ``resp_valid`` high seven cycles after its request
+transfer: if the request transfers at rising edge ``n``, ``resp_valid`` is
+first sampled high at edge ``n + 7``. This is the hit latency (the
+specification's limit is 7 cycles). With a request in every cycle and
+``resp_ready`` held high, hits are answered one per cycle, which is 32 bytes
+per cycle.
+
+Misses
+------
+
+A read whose line is neither present nor already being fetched allocates a
+miss entry and sends one miss request with the line address and the entry
+number. A read to a line that is already being fetched merges with that
+miss and sends no request. The block sends at most one miss request for a
+line while that line is being fetched, and never a second one while the
+first is outstanding. Miss requests leave in the order in which the misses
+were found, which is request order.
+
+The L2 answers each miss request with exactly two fill beats, ``fill_beat``
+0 (bytes 0 to 31 of the line) and 1 (bytes 32 to 63), each carrying the
+``fill_id`` of the miss. The beats of one miss, and the beats of different
+misses, may arrive in any order and in any cycle after the miss request's
+transfer, with any gaps. The line becomes valid when both beats are written.
+A miss entry is free for reuse only after both of its beats have arrived,
+so the L2 never sees an ID reused while it still owes beats for it.
+
+The block has ``MISS_ENTRIES`` miss entries (IDs 0 to ``MISS_ENTRIES`` - 1)
+and an order queue of ``2 * MISS_ENTRIES`` entries. When they are full,
+``req_ready`` falls until room is made.
+
+A fill beat whose ID names no waiting miss entry is accepted and dropped.
+
+Responses and back-pressure
+---------------------------
+
+``resp_ready`` may be held low for any number of cycles. The block then
+stops taking requests once its response FIFO, order queue and pipeline are
+full, and loses nothing. ``miss_ready`` may also be held low for any number
+of cycles; the miss request waits, later misses wait behind it, and hits
+keep flowing until a response behind a waiting miss blocks the queue.
+``fault_ready`` may be held low for any number of cycles; see Fault reports.
+
+Configuration registers
+-----------------------
+
+A configuration write takes effect before any request accepted after it is
+looked up, and is answered in order with zero data. A write to a register
+number not listed here has no effect. Registers are cleared to their reset
+values by every reset.
+
+==== ====================== ======= =====================================================
+Num  Name                   Reset   Fields
+==== ====================== ======= =====================================================
+0    scrub interval         256     [15:0] idle cycles between scrub reads; 0 stops the scrubber
+1    fault mask             0       [0] masks level 1 reports, [1] masks level 2 reports
+2    data error injection   0       see below
+3    tag error injection    0       see below
+4    comparator injection   --      see below; the write itself is the action
+==== ====================== ======= =====================================================
+
+The fault mask removes reports of the masked levels before they are queued;
+the status counters still count them. A lockstep mismatch cannot be masked.
+
+Error injection (registers 2 and 3) arms an XOR mask that is applied once,
+to the codeword of the next write of that kind, in the copies that the
+write selects. Writing the register again replaces the armed mask; writing
+it with bit 31 clear disarms it.
+
+========= ==========================================================================
+Bits      Data error injection (register 2)
+========= ==========================================================================
+31        arm
+29        apply in the checker copy
+28        apply in the main copy
+25 to 24  which 64-bit word of the fill beat (0 is bits 63 to 0 of ``fill_data``)
+15        flip a second bit as well
+14 to 8   second bit of the 72-bit word codeword (0 to 63 data, 64 to 71 check bits)
+6 to 0    first bit of the 72-bit word codeword
+========= ==========================================================================
+
+It is applied to the next fill beat written into a data bank of the
+selected copy. The word written is then wrong in the SRAM and its error
+shows on the next read or scrub of that word.
+
+========= ==========================================================================
+Bits      Tag error injection (register 3)
+========= ==========================================================================
+31        arm
+29        apply in the checker copy
+28        apply in the main copy
+15        flip a second bit as well
+12 to 8   second bit of the 32-bit way codeword (0 to 24 tag, 25 valid, 26 to 31 check bits)
+4 to 0    first bit of the 32-bit way codeword
+========= ==========================================================================
+
+It is applied to the next tag write of the selected copy that is caused by
+a request: the allocation write at a miss, or the completion write when the
+second beat of a fill lands. Writes by the initialization and by the
+scrubber are not affected.
+
+A copy that is not selected ignores the injection, so an error can be put
+into one copy alone. A corrected error in one copy changes nothing at the
+data ports and is reported at level 1 with that copy named; it is not a
+lockstep mismatch. An uncorrectable error in one copy makes the copies
+return different data or take different misses, and is reported at level 2
+by that copy and then at level 3 by the comparator.
+
+Comparator injection (register 4) tests the comparator. ``req_addr[10:8]``
+selects the compared group and ``req_addr[7:0]`` a bit within it (group
+numbers as in the level 3 syndrome below; the bit number is taken modulo the
+group's width). The comparator inverts that bit of the checker's outputs in
+the first cycle in which the checker presents the response to this same
+write, so a mismatch is seen there whatever the traffic. The same write also
+re-arms the mismatch flag, provided the report of the previous mismatch has
+been accepted; the test can therefore be repeated without a reset.
+
+Status read
+-----------
+
+A status read returns one 256-bit word. Counters count from reset and stop
+at their largest value. The counters of error events are the main copy's
+own and are not compared between the copies, because a corrected error in
+one copy is not a lockstep fault; every other field is compared.
+
+========== =============================== =========
+Bits       Field                           Compared
+========== =============================== =========
+15 to 0    scrub interval                  yes
+17 to 16   fault mask                      yes
+31 to 24   ``MISS_ENTRIES``                yes
+47 to 32   reserved requests (type 3)      yes
+127 to 48  zero                            yes
+143 to 128 corrected data errors           no
+159 to 144 uncorrectable data errors       no
+175 to 160 corrected tag errors            no
+191 to 176 uncorrectable tag errors        no
+199 to 192 lost error events               no
+255 to 200 zero                            no
+========== =============================== =========
+
+The counts include every event raised up to some cycle between the status
+read's transfer and its response; the exact cycle is free.
+
+Errors and their handling
+-------------------------
+
+Tags are protected by SEC-DED per way (25 tag bits and a valid bit, 6 check
+bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
+
+* A single-bit error in a tag is corrected before the compare, so the
+  lookup behaves as if there were no error. It is reported at level 1. The
+  scrubber rewrites the word when it reaches it.
+* A double-bit error in a tag makes that way a miss; it is reported at
+  level 2 and the way becomes the next victim of its set.
+* A single-bit error in data is corrected in the response and reported at
+  level 1.
+* A double-bit error in data returns the word as read, is reported at
+  level 2, and invalidates the line, so the next read of it misses and
+  refetches it.
+* The scrubber reads one word per idle cycle once every scrub interval,
+  walking every tag set and every bank row. It rewrites a word whose error
+  it corrected, unless a fill or tag write reached that word after the
+  scrub read, in which case the rewrite is dropped. It yields to fills and
+  reads, so it never delays a response.
+
+Fault reports
+-------------
+
+================ ======================================================================
+``fault_level``  ``fault_syndrome``
+================ ======================================================================
+1, 2             [7] copy (0 main, 1 checker), [6] source (0 data, 1 tag), [5] data bank
+                 or tag macro (ways 0-1 in macro 0, ways 2-3 in macro 1), [4:3] word of the
+                 bank row or way of the set, [2:0] zero
+3                one bit a compared group that differed: [0] request ready, [1] response
+                 valid, [2] response ID, [3] response data, [4] miss valid, [5] miss address
+                 and ID, [6] fill ready, [7] zero
+================ ======================================================================
+
+The copies send their error events to the fault reporter separately. Each
+copy queues up to four events, uncorrectable ones first, and counts an event
+that finds its queue full as lost. The reporter presents one report at a
+time: level 3 first, then level 2, then level 1, oldest first within a level.
+
+The comparator checks ``req_ready``, ``resp_valid``, ``miss_valid`` and
+``fill_ready`` in every cycle, and the payload of a response or miss request
+in every cycle in which the main copy's valid is high. It starts two cycles
+after both copies have left reset. The first mismatch is latched; it is
+reported once at level 3, two cycles after the checker's output that
+differed (the specification allows three). A report that is waiting for
+``fault_ready`` when a mismatch is found is raised to level 3 at once, with
+the mismatch syndrome; the report it displaced is presented after it. Later
+mismatches are not reported until a reset or a re-arm by a comparator
+injection write.
+
+Reset
+-----
+
+``rst_n`` is synchronized inside the block by two flops. The main copy
+leaves reset two cycles after ``rst_n`` rises, and the checker two cycles
+after the main copy. While the block is in reset no port takes a transfer:
+``req_ready`` and ``fill_ready`` are low, and ``resp_valid``, ``miss_valid``
+and ``fault_valid`` are low. A reset in mid-traffic drops every request,
+response and miss in flight; they are not answered.
+
+After reset each copy writes every tag set as invalid and every bank row as
+a correctly coded zero word. This takes 256 cycles, during which
+``req_ready`` stays low, ``fill_ready`` is high and fill beats are accepted
+and dropped. ``req_ready`` rises at most 262 cycles after the rising edge of
+``clk`` at which ``rst_n`` is first sampled high, and a request may be
+offered in that very cycle.
+
+The L2 must deliver or drop every beat of a miss that was requested before
+a reset within 256 cycles of the end of that reset (the initialization).
+A beat that arrives later, for an ID that the block has issued again, would
+fill the new line with the old line's bytes.
+
+Requests that meet
+------------------
+
+Where two requests or internal operations meet on one address or resource,
+the outcome is as follows.
+
+* A read that hits a line behind a pending miss to another line waits in
+  the order queue and is answered after that miss's response.
+* A read of a line whose miss is still outstanding (a hit behind a miss to
+  the same line, including a request in the very next cycle) merges with
+  the miss: no second miss request, and it is answered from the filled line
+  after the first read's response.
+* When a victim way is chosen, its line stops hitting at once, before any
+  later lookup, even though the fill overwrites it later. No way that a
+  queued read or miss entry still needs is chosen as a victim; when every
+  way of a set is needed, the lookup waits.
+* A fill beat and a read of the same bank in one cycle: the fill is written
+  first and the read follows; the read's response keeps its place in order.
+* A fill or read and a scrub of one bank: the scrub waits.
+* A scrub rewrite and a fill to the same row: the fill wins and the
+  rewrite is dropped.
+* A tag read and a tag write to one set in one cycle: the read returns the
+  old word, and the lookup is replayed, so no lookup acts on a stale tag.
+* A configuration write among reads: it takes effect for requests after it
+  and not for requests before it.
+* Several error events in one cycle: each is queued; one that finds the
+  queue full is counted as lost.
+* A mismatch while an error report waits: the mismatch is reported first.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains. With ``scan_en`` high, each
+chain shifts one bit per clock from ``scan_in[i]`` to ``scan_out[i]``. The
+cells have only an inverting output, so a chain may invert the data between
+its ends; the chain's length and polarity are given in the scan report of
+each build. In functional mode ``scan_en`` must be low and ``scan_out`` is
+of no meaning. Before scan is stitched the RTL drives ``scan_out`` low.
