@@ -105,8 +105,8 @@ offset       4 to 0    ignored
 Timing of a hit
 ---------------
 
-A read that hits, with no other request in the block and ``resp_ready``
-high, is answered with ``resp_valid`` high seven cycles after its request
+A read that hits, with no other request in the block, no fill beat or tag
+write in the cycles before it and ``resp_ready`` high, is answered with ``resp_valid`` high seven cycles after its request
 transfer: if the request transfers at rising edge ``n``, ``resp_valid`` is
 first sampled high at edge ``n + 7``. This is the hit latency (the
 specification's limit is 7 cycles). With a request in every cycle and
@@ -186,8 +186,8 @@ Bits      Data error injection (register 2)
 6 to 0    first bit of the 72-bit word codeword
 ========= ==========================================================================
 
-It is applied to the next fill beat written into a data bank of the
-selected copy. The word written is then wrong in the SRAM and its error
+A bit number above 71 flips nothing. The mask is applied to the next fill
+beat written into a data bank of the selected copy. The word written is then wrong in the SRAM and its error
 shows on the next read or scrub of that word.
 
 ========= ==========================================================================
@@ -201,7 +201,8 @@ Bits      Tag error injection (register 3)
 4 to 0    first bit of the 32-bit way codeword
 ========= ==========================================================================
 
-It is applied to the next tag write of the selected copy that is caused by
+A bit number above 31 flips nothing. The mask is applied to the next tag
+write of the selected copy that is caused by
 a request: the allocation write at a miss, or the completion write when the
 second beat of a fill lands. Writes by the initialization and by the
 scrubber are not affected.
@@ -214,13 +215,34 @@ return different data or take different misses, and is reported at level 2
 by that copy and then at level 3 by the comparator.
 
 Comparator injection (register 4) tests the comparator. ``req_addr[10:8]``
-selects the compared group and ``req_addr[7:0]`` a bit within it (group
-numbers as in the level 3 syndrome below; the bit number is taken modulo the
-group's width). The comparator inverts that bit of the checker's outputs in
-the first cycle in which the checker presents the response to this same
-write, so a mismatch is seen there whatever the traffic. The same write also
-re-arms the mismatch flag, provided the report of the previous mismatch has
-been accepted; the test can therefore be repeated without a reset.
+selects the compared group and ``req_addr[7:0]`` a bit within it (groups as
+in the table below; the bit number is taken modulo the group's width). The comparator inverts that bit of the checker's outputs in the first
+cycle in which the checker presents the response to this same write, and
+the inverted bit counts as a difference in that cycle whether or not the
+group's payload is compared then, so a mismatch is seen whatever the
+traffic. If a second injection write is accepted before the checker
+presents the first one's response, the second target replaces the first.
+Group 7 inverts nothing.
+
+===== ================= ===== ===================================================
+Group Name              Width Compared bits, in order from bit 0
+===== ================= ===== ===================================================
+0     request ready     1     ``req_ready``
+1     response valid    1     ``resp_valid``
+2     response ID       8     ``resp_id``, status-read flag, injection-write flag
+3     response data     256   ``resp_data`` (bits 255 to 128 of a status read excepted)
+4     miss valid        1     ``miss_valid``
+5     miss address, ID  36    ``miss_addr``, then ``miss_id``
+6     fill ready        1     ``fill_ready``
+===== ================= ===== ===================================================
+
+The status-read flag and the injection-write flag mark a response that
+answers a status read or a comparator injection write; they are internal to
+the block and compared like the port signals. The same write also
+re-arms the mismatch flag, provided no level 3 report is waiting, and the
+flag is re-armed again once the report of the injected mismatch has been
+accepted. The test can therefore be repeated without a reset, and a real
+mismatch after the test is still reported.
 
 Status read
 -----------
@@ -235,6 +257,7 @@ Bits       Field                           Compared
 ========== =============================== =========
 15 to 0    scrub interval                  yes
 17 to 16   fault mask                      yes
+23 to 18   zero                            yes
 31 to 24   ``MISS_ENTRIES``                yes
 47 to 32   reserved requests (type 3)      yes
 127 to 48  zero                            yes
@@ -288,7 +311,10 @@ Fault reports
 The copies send their error events to the fault reporter separately. Each
 copy queues up to four events, uncorrectable ones first, and counts an event
 that finds its queue full as lost. The reporter presents one report at a
-time: level 3 first, then level 2, then level 1, oldest first within a level.
+time: level 3 first, then level 2, then level 1, oldest first within a level,
+and the main copy's event before the checker's when both arrive in one cycle.
+``fault_valid`` is low for at least one cycle between two reports of level
+1 or 2, so such reports leave at most one every two cycles.
 
 The comparator checks ``req_ready``, ``resp_valid``, ``miss_valid`` and
 ``fill_ready`` in every cycle, and the payload of a response or miss request
@@ -297,16 +323,20 @@ after both copies have left reset. The first mismatch is latched; it is
 reported once at level 3, two cycles after the checker's output that
 differed (the specification allows three). A report that is waiting for
 ``fault_ready`` when a mismatch is found is raised to level 3 at once, with
-the mismatch syndrome; the report it displaced is presented after it. Later
+the mismatch syndrome; the report it displaced is presented next, ahead of
+any other waiting report. Later
 mismatches are not reported until a reset or a re-arm by a comparator
 injection write.
 
 Reset
 -----
 
-``rst_n`` is synchronized inside the block by two flops. The main copy
-leaves reset two cycles after ``rst_n`` rises, and the checker two cycles
-after the main copy. While the block is in reset no port takes a transfer:
+``rst_n`` is synchronized inside the block by two flops, so it enters and
+leaves reset a few cycles after ``rst_n`` changes, and the checker two
+cycles after the main copy. ``rst_n`` must be held low for at least four
+cycles. Transfers can still happen in the first two cycles after ``rst_n``
+falls; from the third rising edge after ``rst_n`` is first sampled low, no
+port takes a transfer. While the block is in reset no port takes a transfer:
 ``req_ready`` and ``fill_ready`` are low, and ``resp_valid``, ``miss_valid``
 and ``fault_valid`` are low. A reset in mid-traffic drops every request,
 response and miss in flight; they are not answered.
@@ -319,7 +349,8 @@ and dropped. ``req_ready`` rises at most 262 cycles after the rising edge of
 offered in that very cycle.
 
 The L2 must deliver or drop every beat of a miss that was requested before
-a reset within 256 cycles of the end of that reset (the initialization).
+a reset within 256 cycles of the rising edge at which ``rst_n`` is first
+sampled high (during the initialization).
 A beat that arrives later, for an ID that the block has issued again, would
 fill the new line with the old line's bytes.
 
@@ -344,8 +375,12 @@ the outcome is as follows.
 * A fill or read and a scrub of one bank: the scrub waits.
 * A scrub rewrite and a fill to the same row: the fill wins and the
   rewrite is dropped.
-* A tag read and a tag write to one set in one cycle: the read returns the
-  old word, and the lookup is replayed, so no lookup acts on a stale tag.
+* A tag write to the set of a lookup at any time from its tag read until it
+  leaves the compare stage: the lookup is replayed from the index stage, so
+  no lookup acts on a stale tag word. A scrubber rewrite is the exception,
+  because it stores the word that every lookup already sees after
+  correction; it causes no replay, so a corrected tag error in one copy does
+  not make the copies part.
 * A configuration write among reads: it takes effect for requests after it
   and not for requests before it.
 * Several error events in one cycle: each is queued; one that finds the

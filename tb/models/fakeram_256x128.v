@@ -1,0 +1,35 @@
+// Simulation model of the 256x128 single-port macro
+
+module fakeram_256x128 (
+  output reg  [127:0]  rd_out,
+  input  wire [7:0]    addr_in,
+  input  wire          we_in,
+  input  wire [127:0]  wd_in,
+  input  wire          clk,
+  input  wire          ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  integer i;
+
+  // An unknown control with the macro enabled may write anywhere, so the whole array is lost.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && ^{we_in, addr_in} === 1'bx) begin
+      for (i = 0; i < 256; i = i + 1)
+        mem[i] <= {128{1'bx}};
+      rd_out <= {128{1'bx}};
+    end
+    else if (ce_in !== 1'b0 && we_in === 1'b1) begin
+      mem[addr_in] <= ce_in === 1'b1 ? wd_in : {128{1'bx}};
+      rd_out <= {128{1'bx}};
+    end
+    else if (ce_in === 1'b1) begin
+      rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
