@@ -4,7 +4,7 @@
 // both copies' error events go to the fault reporter on the east edge.
 
 module tegmine_tl1 #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 19
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -67,7 +67,7 @@ module tegmine_tl1 #(
   ) u_main (
     .clk             (clk),
     .rst             (main_rst),
-    .\checker        (1'b0),
+    .is_checker       (1'b0),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
@@ -126,7 +126,7 @@ module tegmine_tl1 #(
   ) u_checker (
     .clk             (clk),
     .rst             (checker_rst),
-    .\checker        (1'b1),
+    .is_checker       (1'b1),
     .scan_en         (scan_en),
     .req_valid       (checker_req_valid),
     .req_ready       (checker_req_ready),
