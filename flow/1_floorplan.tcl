@@ -1,0 +1,113 @@
+# Outline, rows, tracks and the scan flop swap
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $top
+read_checked_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach lib [$db getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# Scan twin of each plain flop
+# Synthesis leaves DFFHQN flops. Each becomes the SDFH of the same drive and
+# threshold, which keeps D, CLK and QN and adds SE and SI.
+proc scan_twin {master} {
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  return $master
+}
+
+# Area after scan insertion
+set cell_area 0.0
+set macro_area 0.0
+set tallest_macro 0.0
+foreach inst [$block getInsts] {
+  set master [scan_twin [$inst getMaster]]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    set tallest_macro [expr {max($tallest_macro, [microns [$master getHeight]])}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The core holds the cells and macros at 53% and is four times as wide as it
+# is tall. The margin to the die is a multiple of both the row height and the
+# M4 pitch, so macro pins on the core's south edge sit on M4 tracks.
+set utilization 0.53
+set aspect 4.0
+set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing
+
+set reached [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows, %d sites), utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $rows $sites [expr {100 * $reached}]]
+
+# North band
+# The macros stand on the south edge, so the rows above the tallest one and
+# its halo carry the request and response logic.
+set halo 2.0
+set north_band [expr {$core_height - $tallest_macro - $halo}]
+puts [format "north band: %.2f um" $north_band]
+if {$north_band < 10.0} {
+  error [format "north band %.2f um is under 10 um: the response registers must move into the control channel" $north_band]
+}
+
+# Scan flops
+# The instance keeps its name, so the register names of synthesis still hold.
+set scan_en [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $master]
+  if {$twin eq $master} {
+    continue
+  }
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  [$inst findITerm SE] connect $scan_en
+  incr swapped
+}
+puts "scan swap: $swapped flops now SDFH"
+
+# Outline figures for the run record
+set stream [open $reports_dir/1_floorplan.txt w]
+puts $stream [format "cell_area_um2 %.3f\nmacro_area_um2 %.3f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization %.4f\nnorth_band_um %.3f\nscan_swapped %d" \
+  $cell_area $macro_area $core_width $core_height $reached $north_band $swapped]
+close $stream
+
+save_stage 1_floorplan

@@ -1,0 +1,500 @@
+#!/usr/bin/env python3
+"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 0.53
+# The outline snaps to whole rows and sites, which moves the utilization by
+# under 0.3 points, so half a point is allowed.
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 4.0
+ASPECT_TOLERANCE = 0.02
+COPY_SEPARATION = 10.0
+HALO = 2.0
+NARROW_CHANNEL = 10.0
+NORTH_BAND = 10.0
+CHAINS = 16
+# The longest chain sets the shift time. It may exceed the mean by 15%.
+CHAIN_SPREAD = 1.15
+TOP_SIGNAL_LAYER = 7
+ROW_HEIGHT = 0.27
+MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
+BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTERS = re.compile(r"^(INV|CKINV)")
+
+
+class Def:
+    """The parts of a DEF file that the checks read."""
+
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [float(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+        self.die = [v / self.units for v in die]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+            x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count_x * step_x) / self.units))
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.regions = {}
+        self.groups = {}
+        self.soft_blockages = []
+        for section, body in re.findall(r"^(COMPONENTS|PINS|NETS|REGIONS|GROUPS|BLOCKAGES) \d+ ;(.*?)^END \1", text, re.M | re.S):
+            statements = [s.strip() for s in re.split(r";\s*\n", body) if s.strip().startswith("-")]
+            getattr(self, "_read_" + section.lower())(statements)
+
+    def _read_components(self, statements):
+        for statement in statements:
+            words = statement.split()
+            component = {"master": words[2], "status": None, "halo": None}
+            match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+            if match:
+                component["status"] = match.group(1)
+                component["x"] = float(match.group(2)) / self.units
+                component["y"] = float(match.group(3)) / self.units
+                component["orient"] = match.group(4)
+            match = re.search(r"\+ HALO (\S+) (\S+) (\S+) (\S+)", statement)
+            if match:
+                component["halo"] = [float(v) / self.units for v in match.groups()]
+            self.components[unescape(words[1])] = component
+
+    def _read_pins(self, statements):
+        for statement in statements:
+            name = statement.split()[1]
+            pin = {"layer": None, "x": None}
+            match = re.search(r"\+ LAYER (\S+)", statement)
+            if match:
+                pin["layer"] = match.group(1)
+            match = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \)", statement)
+            if match:
+                pin["x"] = float(match.group(2)) / self.units
+                pin["y"] = float(match.group(3)) / self.units
+            self.pins[unescape(name)] = pin
+
+    def _read_nets(self, statements):
+        for statement in statements:
+            name = unescape(statement.split()[1])
+            head = statement.split("+")[0]
+            self.nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+
+    def _read_regions(self, statements):
+        for statement in statements:
+            name = statement.split()[1]
+            boxes = [[float(v) / self.units for v in box] for box in re.findall(r"\( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement)]
+            self.regions[name] = boxes
+
+    def _read_groups(self, statements):
+        for statement in statements:
+            words = statement.split()
+            members = []
+            for word in words[2:]:
+                if word == "+":
+                    break
+                members.append(unescape(word))
+            region = re.search(r"\+ REGION (\S+)", statement)
+            self.groups[words[1]] = {"members": members, "region": region.group(1) if region else None}
+
+    def _read_blockages(self, statements):
+        for statement in statements:
+            if "PLACEMENT" in statement and "SOFT" in statement:
+                for box in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
+                    self.soft_blockages.append([float(v) / self.units for v in box])
+
+    def core(self):
+        return [min(r[0] for r in self.rows), min(r[1] for r in self.rows),
+                max(r[2] for r in self.rows), max(r[1] for r in self.rows) + ROW_HEIGHT]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lefs(lef_dir):
+    """Size, class and signal-pin x positions of every master."""
+    masters = {}
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE (\S+) BY (\S+)", body)
+            kind = re.search(r"CLASS ([A-Z ]+?) ;", body).group(1)
+            pin_x = []
+            for pin_body in re.findall(r"PIN \S+(.*?)END \S+", body, re.S):
+                if "USE SIGNAL" in pin_body:
+                    pin_x += [(float(a) + float(b)) / 2 for a, _, b, _ in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+)", pin_body)]
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind, "pin_x": pin_x}
+    return masters
+
+
+class Check:
+    def __init__(self):
+        self.failures = 0
+
+    def report(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def box_of(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_settings(check, flow_dir):
+    text = "\n".join(open(path).read() for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))))
+    value = re.search(r"^set utilization (\S+)", text, re.M)
+    check.report(value is not None and abs(float(value.group(1)) - UTILIZATION) < 1e-9,
+                 f"settings: floorplan utilization {value.group(1) if value else 'unset'} (target {UTILIZATION})")
+    value = re.search(r"^set aspect (\S+)", text, re.M)
+    check.report(value is not None and abs(float(value.group(1)) - ASPECT) < 1e-9,
+                 f"settings: aspect ratio {value.group(1) if value else 'unset'} (target {ASPECT})")
+    value = re.search(r"^set halo (\S+)", text, re.M)
+    check.report(value is not None and float(value.group(1)) >= HALO,
+                 f"settings: macro halo {value.group(1) if value else 'unset'} um (target {HALO})")
+    layers = re.findall(r"set_routing_layers(.*)", text)
+    tops = [int(top) for line in layers for top in re.findall(r"M\d+-M(\d+)", line)]
+    bottoms = [int(bottom) for line in layers for bottom in re.findall(r"M(\d+)-M\d+", line)]
+    check.report(bool(tops) and max(tops) <= TOP_SIGNAL_LAYER and min(bottoms) >= 1,
+                 f"settings: routing layers {' '.join(line.strip() for line in layers) or 'unset'} (within M1-M{TOP_SIGNAL_LAYER})")
+
+
+def check_utilization(check, floorplan, masters):
+    core = floorplan.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in floorplan.components.values():
+        master = masters[component["master"]]
+        if master["class"] in ("CORE", "BLOCK"):
+            area += master["width"] * master["height"]
+    utilization = area / core_area
+    check.report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"floorplan: utilization {100 * utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
+                 f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%)")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    check.report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT, f"floorplan: aspect ratio {aspect:.3f} (target {ASPECT})")
+
+
+def region_of(name, placed):
+    """Copy or band whose groups hold the instance (main_bank0 counts as main)."""
+    if not hasattr(placed, "group_of"):
+        placed.group_of = {member: group for group, body in placed.groups.items() for member in body["members"]}
+    group = placed.group_of.get(name)
+    return group.split("_")[0] if group else None
+
+
+def family_boxes(placed, family):
+    return [box for name, boxes in placed.regions.items() if name.split("_")[0] == family for box in boxes]
+
+
+def family_span(placed, family):
+    boxes = family_boxes(placed, family)
+    if not boxes:
+        return [0, 0, 0, 0]
+    return [min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)]
+
+
+def check_regions(check, placed, masters):
+    for family in ("main", "checker", "band"):
+        check.report(family in placed.groups and family_boxes(placed, family),
+                     f"regions: group and region {family} present")
+    if not all(family in placed.groups for family in ("main", "checker")):
+        return
+    outside = []
+    for group, body in placed.groups.items():
+        region = placed.regions.get(body["region"], [])
+        for name in body["members"]:
+            component = placed.components.get(name)
+            if component is None or component["status"] is None:
+                outside.append(name)
+                continue
+            if masters[component["master"]]["class"] == "BLOCK":
+                region = family_boxes(placed, group.split("_")[0])
+            box = box_of(component, masters)
+            if not any(box[0] >= r[0] - 1e-6 and box[2] <= r[2] + 1e-6 and box[1] >= r[1] - 1e-6 and box[3] <= r[3] + 1e-6 for r in region):
+                outside.append(name)
+    check.report(not outside, f"regions: every grouped cell lies inside its region ({len(outside)} outside{', such as ' + outside[0] if outside else ''})")
+    loose = [name for name, component in placed.components.items()
+             if masters[component["master"]]["class"] in ("CORE", "BLOCK") and region_of(name, placed) is None]
+    check.report(not loose, f"regions: every cell and macro belongs to a region ({len(loose)} do not{', such as ' + loose[0] if loose else ''})")
+    wrong = [name for name in placed.components
+             if re.match(r"^u_(main|checker)[./]", name) and region_of(name, placed) != re.split(r"[./]", name)[0][2:]]
+    check.report(not wrong, f"regions: cells named in a copy are grouped with it ({len(wrong)} are not{', such as ' + wrong[0] if wrong else ''})")
+    boxes = defaultdict(list)
+    for name, component in placed.components.items():
+        family = region_of(name, placed)
+        if family in ("main", "checker") and component["status"]:
+            boxes[family].append(box_of(component, masters))
+    gap = min(b[0] for b in boxes["checker"]) - max(b[2] for b in boxes["main"])
+    check.report(gap >= COPY_SEPARATION, f"regions: main and checker cells and macros stand {gap:.2f} um apart (at least {COPY_SEPARATION})")
+
+
+def check_macros(check, placed, masters):
+    core = placed.core()
+    macros = {n: c for n, c in placed.components.items() if masters[c["master"]]["class"] == "BLOCK"}
+    check.report(len(macros) == 16, f"macros: {len(macros)} placed (16 expected)")
+    boxes = {n: box_of(c, masters) for n, c in macros.items()}
+    for name, component in sorted(macros.items()):
+        box = boxes[name]
+        check.report(component["orient"] in MACRO_ORIENTS,
+                     f"macros: {name} orientation {MACRO_ORIENTS.get(component['orient'], component['orient'])} (R0 or MY)")
+        inside = box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6 and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6
+        check.report(inside and component["status"] in ("FIXED", "FIRM"), f"macros: {name} fixed inside the core")
+        halo = component["halo"]
+        check.report(halo is not None and min(halo) >= HALO - 1e-6, f"macros: {name} halo {halo} (at least {HALO} um)")
+        on_south = abs(box[1] - core[1]) < 1e-3
+        stacked = any(abs(box[1] - other[3] - 2 * HALO) < 1e-3 and other[0] < box[2] and box[0] < other[2]
+                      for other_name, other in boxes.items() if other_name != name)
+        check.report(on_south or stacked, f"macros: {name} stands in a column on the south edge")
+        check.report(core[3] - box[3] - HALO >= NORTH_BAND,
+                     f"macros: {name} leaves the north band ({core[3] - box[3] - HALO:.2f} um above its halo)")
+
+    # The checker mirrors the main copy, and the tag macros stand nearest
+    # the intake, on the band's side of the banks
+    for name, component in sorted(macros.items()):
+        if not name.startswith("u_main"):
+            continue
+        twin = "u_checker" + name[len("u_main"):]
+        if twin not in macros:
+            check.report(False, f"mirror: {name} has no twin {twin}")
+            continue
+        box, twin_box = boxes[name], boxes[twin]
+        mirrored_x = core[0] + core[2] - box[2]
+        flipped = {"N": "FN", "FN": "N"}.get(component["orient"]) == macros[twin]["orient"]
+        check.report(abs(twin_box[0] - mirrored_x) < 0.1 and abs(twin_box[1] - box[1]) < 1e-3 and flipped,
+                     f"mirror: {twin} mirrors {name}")
+    for copy, inward in (("u_main", max), ("u_checker", min)):
+        tags = [boxes[n] for n in macros if n.startswith(copy) and macros[n]["master"] == "fakeregfile_64x64"]
+        banks = [boxes[n] for n in macros if n.startswith(copy) and macros[n]["master"] != "fakeregfile_64x64"]
+        if tags and banks:
+            ok = all(t[0] > max(b[2] for b in banks) for t in tags) if inward is max else all(t[2] < min(b[0] for b in banks) for t in tags)
+            check.report(ok, f"macros: {copy}'s tag macros stand nearest the intake, between the banks and the band")
+
+    # Keep-outs: no cell in a halo, and soft blockages over narrow channels
+    intruders = []
+    for name, component in placed.components.items():
+        if name in macros or component["status"] is None:
+            continue
+        box = box_of(component, masters)
+        for macro, mbox in boxes.items():
+            halo = macros[macro]["halo"] or [0, 0, 0, 0]
+            keep_out = [mbox[0] - halo[0], mbox[1] - halo[1], mbox[2] + halo[2], mbox[3] + halo[3]]
+            if overlap(box, keep_out):
+                intruders.append(name)
+                break
+    check.report(not intruders, f"keep-outs: no cell within a macro's halo ({len(intruders)} inside{', such as ' + intruders[0] if intruders else ''})")
+    for a, abox in boxes.items():
+        for b, bbox in boxes.items():
+            if a == b:
+                continue
+            gap_x = bbox[0] - abox[2]
+            y0, y1 = max(abox[1], bbox[1]), min(abox[3], bbox[3])
+            if 0 < gap_x < NARROW_CHANNEL and y1 > y0:
+                channel = [abox[2], y0, bbox[0], y1]
+                between = any(overlap(channel, other) for other in boxes.values())
+                if between:
+                    continue
+                covered = any(s[0] <= channel[0] + 1e-3 and s[2] >= channel[2] - 1e-3 and s[1] <= channel[1] + 1e-3 and s[3] >= channel[3] - 1e-3
+                              for s in placed.soft_blockages)
+                check.report(covered, f"keep-outs: {gap_x:.2f} um channel between {a} and {b} under a soft blockage")
+    return macros, boxes
+
+
+def macro_facing(component, masters):
+    """Side of the macro that its signal pins are on, as placed."""
+    master = masters[component["master"]]
+    west = sum(1 for x in master["pin_x"] if x < master["width"] / 2) >= len(master["pin_x"]) / 2
+    if component["orient"] in ("FN", "S"):
+        west = not west
+    return "west" if west else "east"
+
+
+def check_facing(check, placed, masters, macros, boxes):
+    """Connected cells beyond the pin edge against those beyond the back edge.
+
+    A check-bit macro feeds the words of both data macros of its bank, whose
+    logic stands on either side of it, so its pins need only face into the
+    channel between them: the counts are shown, and the bank test below
+    holds it to the channel.
+    """
+    connected = defaultdict(set)
+    for net, pins in placed.nets.items():
+        members = [inst for inst, _ in pins if inst != "PIN"]
+        if len(members) > 50:
+            continue
+        for inst in members:
+            if inst in macros:
+                connected[inst] |= {m for m in members if m not in macros}
+    for name, component in sorted(macros.items()):
+        box = boxes[name]
+        side = macro_facing(component, masters)
+        xs = [placed.components[c]["x"] for c in connected[name] if placed.components[c]["status"]]
+        west = sum(1 for x in xs if x < box[0])
+        east = sum(1 for x in xs if x >= box[2])
+        front, back = (west, east) if side == "west" else (east, west)
+        in_channel = component["master"] == "fakeram7_256x32"
+        ok = bool(xs) and (front >= back or in_channel)
+        check.report(ok, f"facing: {name} pins face {side}: {front} of its {len(xs)} cells stand before them, {back} behind"
+                     + (" (in its bank channel)" if in_channel else ""))
+
+    # Each bank's data macros face one channel, with the check-bit macro in it
+    banks = defaultdict(list)
+    for name in macros:
+        banks[re.split(r"[./]", name)[:-2].__str__()].append(name)
+    for bank, names in sorted(banks.items()):
+        data = sorted((boxes[n][0], n) for n in names if placed.components[n]["master"] == "fakeram_256x128")
+        check_bits = [n for n in names if placed.components[n]["master"] == "fakeram7_256x32"]
+        if len(data) != 2 or len(check_bits) != 1:
+            continue
+        (_, west), (_, east) = data
+        facing = macro_facing(macros[west], masters) == "east" and macro_facing(macros[east], masters) == "west"
+        channel = [boxes[west][2], boxes[east][0]]
+        inside = channel[0] <= boxes[check_bits[0]][0] and boxes[check_bits[0]][2] <= channel[1]
+        check.report(facing and inside, f"banks: {west} and {east} face one channel, {check_bits[0]} stands in it")
+
+
+def edge_of(pin, die):
+    distances = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+                 "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+    return min(distances, key=distances.get)
+
+
+def check_pins(check, placed):
+    main = family_span(placed, "main")
+    band = family_span(placed, "band")
+    half = (main[0] + main[2]) / 2
+    faults = []
+    for name, pin in sorted(placed.pins.items()):
+        if name in ("VDD", "VSS"):
+            continue
+        if pin["x"] is None:
+            faults.append(f"{name} unplaced")
+            continue
+        edge = edge_of(pin, placed.die)
+        layer = int(pin["layer"][1:]) if pin["layer"] and pin["layer"].startswith("M") else 99
+        if layer > TOP_SIGNAL_LAYER:
+            faults.append(f"{name} on {pin['layer']}")
+        if re.match(r"(req|resp)_", name):
+            ok = edge == "north" and half - 1e-3 <= pin["x"] <= main[2] + 1e-3
+        elif re.match(r"(miss|fill)_", name):
+            ok = edge == "south" and half - 1e-3 <= pin["x"] <= main[2] + 1e-3
+        elif re.match(r"(fault|scan)_", name):
+            ok = edge == "east"
+        elif name in ("clk", "rst_n"):
+            ok = edge == "north" and band[0] - 5 <= pin["x"] <= band[2] + 5
+        else:
+            ok = False
+        if not ok:
+            faults.append(f"{name} on the {edge} edge at x {pin['x']:.2f}")
+    check.report(not faults, f"pins: {len(placed.pins)} on their edges and layers ({'; '.join(faults[:5]) or 'none misplaced'})")
+
+
+def check_chains(check, placed):
+    pins_of = defaultdict(dict)
+    for net, pins in placed.nets.items():
+        for inst, pin in pins:
+            if inst != "PIN":
+                pins_of[inst][pin] = net
+    flops = {n for n, c in placed.components.items() if c["master"].startswith("SDFH")}
+    plain = [n for n, c in placed.components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    check.report(not plain, f"chains: every flop is a scan flop ({len(plain)} are not)")
+
+    def next_hop(net, seen):
+        """Scan flops and scan outputs reached from a net, through buffers and inverters."""
+        found = []
+        for inst, pin in placed.nets.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out"):
+                    found.append(("PIN", pin, 0))
+            elif inst in flops and pin == "SI":
+                found.append((inst, pin, 0))
+            elif BUFFERS.match(placed.components[inst]["master"]) and inst not in seen and pin == "A":
+                seen.add(inst)
+                inverts = 1 if INVERTERS.match(placed.components[inst]["master"]) else 0
+                out = pins_of[inst].get("Y")
+                found += [(i, p, n + inverts) for i, p, n in next_hop(out, seen)]
+        return found
+
+    in_chain = set()
+    lengths = []
+    broken = []
+    mixed = []
+    for index in range(CHAINS):
+        port = f"scan_in[{index}]"
+        nets = [net for net, pins in placed.nets.items() if ("PIN", port) in pins]
+        if not nets:
+            broken.append(f"{port} drives nothing")
+            continue
+        chain = []
+        inversions = 0
+        net = nets[0]
+        while True:
+            hops = next_hop(net, set())
+            flops_next = [h for h in hops if h[0] != "PIN"]
+            outs = [h for h in hops if h[0] == "PIN"]
+            if len(flops_next) == 1 and flops_next[0][0] not in in_chain:
+                inst, _, inverts = flops_next[0]
+                chain.append(inst)
+                in_chain.add(inst)
+                inversions += inverts + 1
+                net = pins_of[inst].get("QN")
+                continue
+            if not flops_next and len(outs) == 1 and outs[0][1] == f"scan_out[{index}]":
+                inversions += outs[0][2]
+                break
+            broken.append(f"chain {index} breaks after {len(chain)} flops")
+            break
+        regions = {region_of(inst, placed) for inst in chain}
+        if len(regions) != 1:
+            mixed.append(f"chain {index} spans {sorted(r or 'none' for r in regions)}")
+        polarity = "inverted" if inversions % 2 else "same"
+        region = next(iter(regions)) if len(regions) == 1 else "mixed"
+        print(f"      chain {index:2d}: {len(chain):5d} flops, region {region}, output {polarity}")
+        lengths.append(len(chain))
+    check.report(not broken and len(lengths) == CHAINS, f"chains: {len(lengths)} traced from scan_in to scan_out ({'; '.join(broken[:3]) or 'all whole'})")
+    check.report(not mixed, f"chains: each within one region ({'; '.join(mixed[:3]) or 'all'})")
+    missing = flops - in_chain
+    check.report(not missing, f"chains: every scan flop on a chain ({len(missing)} left out of {len(flops)})")
+    if lengths:
+        mean = sum(lengths) / len(lengths)
+        check.report(max(lengths) <= CHAIN_SPREAD * mean,
+                     f"chains: lengths {min(lengths)} to {max(lengths)}, longest within {int(100 * (CHAIN_SPREAD - 1))}% of the mean {mean:.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan, for the utilization")
+    parser.add_argument("--placed", required=True, help="DEF of the placed layout")
+    parser.add_argument("--lef-dir", required=True, help="folder of the platform's LEF files")
+    parser.add_argument("--flow", required=True, help="folder of the stage scripts, for the settings")
+    args = parser.parse_args()
+
+    masters = read_lefs(args.lef_dir)
+    check = Check()
+    check_settings(check, args.flow)
+    check_utilization(check, Def(args.floorplan), masters)
+    placed = Def(args.placed)
+    check_regions(check, placed, masters)
+    macros, boxes = check_macros(check, placed, masters)
+    check_facing(check, placed, masters, macros, boxes)
+    check_pins(check, placed)
+    check_chains(check, placed)
+    print(f"check_floorplan: {check.failures} failures")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,30 @@
+# Placed layout as a picture, from the DEF
+
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+  read_lef $platform_dir/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros, regions and pins, without the supply grid that would hide
+# them. The drawing runs inside the viewer, which only then has its controls.
+gui::show {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -resolution 0.4 $::env(PICTURE_PNG)
+} false
