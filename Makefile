@@ -1,0 +1,50 @@
+# Tegmine-TL1 build
+
+SIGNOFF_CONFIG := signoff/tegmine_tl1.toml
+
+# Synthesis output, which the layout flow reads, and layout outputs that
+# later steps read
+SYNTH_DIR ?= build/synth
+FLOW_NETLIST ?= $(SYNTH_DIR)/tegmine_tl1.v
+FLOW_DIR ?= build/flow
+PLACED_NETLIST ?= $(FLOW_DIR)/4_place.v
+PLACED_DEF ?= $(FLOW_DIR)/4_place.def
+
+-include model/model.mk
+-include flow/flow.mk
+-include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth equiv equiv-synth bench early ci signoff
+
+synth: $(SYNTH_NETLIST)
+
+# Placed netlist against the RTL
+equiv: $(EQUIV_PLACED)
+
+# Synthesized netlist against the RTL
+equiv-synth: $(EQUIV_SYNTH)
+
+bench:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+# Constraints and taps on the placed layout
+early: $(PLACED_DEF)
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# Checks of every landing
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+ci:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early
+	$(MAKE) check-floorplan check-floorplan-bad
+
+# Every level from a clean checkout to GDS, then the whole sign-off
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	signoff run -j 4 $(SIGNOFF_CONFIG)

@@ -1,0 +1,45 @@
+# Tegmine-TL1 sign-off, flat in ASAP7
+
+include = "signoff/tegmine_tl1.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tegmine_tl1.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# SRAM macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the two-flop synchronizer of u_reset"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched by location after the first global placement"
