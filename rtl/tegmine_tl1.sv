@@ -4,7 +4,7 @@
 // both copies' error events go to the fault reporter on the east edge.
 
 module tegmine_tl1 #(
-  parameter int MISS_ENTRIES = 19
+  parameter int MISS_ENTRIES = 22
 ) (
   input  logic         clk,
   input  logic         rst_n,

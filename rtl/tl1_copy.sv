@@ -7,7 +7,7 @@
 module tl1_copy
   import tl1_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 19
+  parameter int MISS_ENTRIES = 22
 ) (
   input  logic         clk,
   input  logic         rst,
