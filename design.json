@@ -24,9 +24,29 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "tegmine_tl1_tb",
+    "files": ["tb/tl1_ref_model.sv", "tb/tl1_port_checker.sv", "tb/tegmine_tl1_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss_rate",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=ecc_data",
+      "+test=ecc_tag",
+      "+test=lockstep",
+      "+test=directed"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/tl1_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/func.sdc"]},

@@ -1,0 +1,1879 @@
+// Self-checking top-level testbench of tegmine_tl1
+
+module tegmine_tl1_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tl1_ref_model_pkg::*;
+
+  // ports of the block
+  logic         clk;
+  logic         rst_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [36:0]  req_addr;
+  logic [5:0]   req_id;
+  logic [1:0]   req_type;
+  logic         resp_valid;
+  logic         resp_ready;
+  logic [255:0] resp_data;
+  logic [5:0]   resp_id;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [30:0]  miss_addr;
+  logic [4:0]   miss_id;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic [4:0]   fill_id;
+  logic         fill_beat;
+  logic         fault_valid;
+  logic         fault_ready;
+  logic [1:0]   fault_level;
+  logic [7:0]   fault_syndrome;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  tegmine_tl1 dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_id         (req_id),
+    .req_type       (req_type),
+    .resp_valid     (resp_valid),
+    .resp_ready     (resp_ready),
+    .resp_data      (resp_data),
+    .resp_id        (resp_id),
+    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
+    .miss_addr      (miss_addr),
+    .miss_id        (miss_id),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .fill_id        (fill_id),
+    .fill_beat      (fill_beat),
+    .fault_valid    (fault_valid),
+    .fault_ready    (fault_ready),
+    .fault_level    (fault_level),
+    .fault_syndrome (fault_syndrome),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  int port_errors;
+
+  tl1_port_checker port_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .resp_valid     (resp_valid),
+    .resp_ready     (resp_ready),
+    .resp_data      (resp_data),
+    .resp_id        (resp_id),
+    .miss_valid     (miss_valid),
+    .miss_ready     (miss_ready),
+    .miss_addr      (miss_addr),
+    .miss_id        (miss_id),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fault_valid    (fault_valid),
+    .fault_ready    (fault_ready),
+    .fault_level    (fault_level),
+    .fault_syndrome (fault_syndrome),
+    .errors         (port_errors)
+  );
+
+  // run options
+  real period_ns;
+  string test_name;
+  int unsigned seed;
+  longint max_cycles;
+  bit verbose;
+  bit trace;
+
+  tl1_ref_model model;
+  tl1_random random;
+
+  // clock
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  longint cycle;
+  event cycle_done;
+  int failures;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, text);
+    if (failures >= 5) begin
+      $display("BENCH FAIL %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // requester
+
+  typedef struct {
+    bit [1:0] kind;
+    logic [36:0] address;
+    logic [5:0] id;
+    longint not_before;
+  } request_item_t;
+
+  request_item_t request_queue[$];
+  longint accept_cycles[$];
+  longint response_cycles[$];
+  longint accepted_total;
+  longint responded_total;
+  longint first_ready_cycle;
+
+  // global number of each model request, since the model restarts at every reset
+  longint model_base;
+
+  // back-pressure: percent of cycles with ready high, and holds set by the tests
+  int resp_ready_percent;
+  int miss_ready_percent;
+  int fault_ready_percent;
+  bit resp_hold;
+  bit miss_hold;
+  bit fault_hold;
+
+  // L2 model
+
+  typedef struct {
+    int miss;
+    int generation;
+    logic [30:0] line;
+    logic [4:0] id;
+    bit beat;
+    longint due;
+  } beat_item_t;
+
+  beat_item_t beat_queue[$];
+  bit fill_presenting;
+  beat_item_t fill_current;
+  int generation;
+  int l2_round_low;
+  int l2_round_high;
+  int l2_round_fixed;
+  int l2_gap_percent;
+  int l2_stray_percent;
+  bit l2_hold_all;
+  bit l2_keep_across_reset;
+  bit l2_held_lines [logic [30:0]];
+  int id_beats_owed [32];
+  longint id_last_request [32];
+  longint reuse_cycles;
+  longint reuse_count;
+  int line_beats_owed [logic [30:0]];
+  longint miss_first_valid;
+  longint misses_total;
+  longint fills_total;
+
+  // fault monitor
+
+  typedef struct {
+    bit [1:0] level;
+    logic [7:0] syndrome;
+    logic [7:0] care;
+    int low;
+    int high;
+    int seen;
+    string what;
+  } fault_expect_t;
+
+  typedef struct {
+    bit [1:0] level;
+    logic [7:0] syndrome;
+    longint accepted;
+    longint raised;
+  } fault_seen_t;
+
+  fault_expect_t fault_expects[$];
+  fault_seen_t fault_unmatched[$];
+  fault_seen_t fault_log[$];
+  longint fault_level3_first;
+  longint fault_first;
+
+  logic [255:0] last_status;
+
+  // reset bookkeeping
+  bit reset_sampled [4];
+  longint reset_fall_cycle;
+  longint reset_rise_cycle;
+  bit waiting_first_ready;
+
+  // watchdog
+  longint stall_cycles;
+
+  // one edge of the bench: sample, check, then drive the next cycle
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    reset_sampled[3] = reset_sampled[2];
+    reset_sampled[2] = reset_sampled[1];
+    reset_sampled[1] = reset_sampled[0];
+    reset_sampled[0] = rst_n === 1'b1;
+    if (!reset_sampled[0] && reset_sampled[1])
+      reset_fall_cycle = cycle;
+    if (reset_sampled[0] && !reset_sampled[1]) begin
+      reset_rise_cycle = cycle;
+      waiting_first_ready = 1;
+    end
+
+    monitor_request();
+    monitor_response();
+    monitor_miss();
+    monitor_fill();
+    monitor_fault();
+
+    model.check_unclaimed(cycle);
+    drain_model();
+
+    // A reset drops everything in flight once it reaches the ports.
+    if (cycle == reset_fall_cycle + 3)
+      reset_in_flight();
+
+    watchdog();
+    drive();
+    -> cycle_done;
+  end
+
+  function automatic void monitor_request();
+    if (req_ready === 1'b1 && waiting_first_ready && cycle > reset_rise_cycle) begin
+      waiting_first_ready = 0;
+      first_ready_cycle = cycle;
+      if (cycle - reset_rise_cycle > 262)
+        fail($sformatf("req_ready rose %0d cycles after the reset ended, more than 262", cycle - reset_rise_cycle));
+    end
+    if (req_valid && req_ready === 1'b1) begin
+      void'(model.accept(req_type, req_addr, req_id, cycle));
+      if (trace)
+        $display("cycle %0d: request %0d type %0d address %h", cycle, accepted_total, req_type, req_addr);
+      accept_cycles.push_back(cycle);
+      response_cycles.push_back(-1);
+      accepted_total++;
+      void'(request_queue.pop_front());
+    end
+  endfunction
+
+  function automatic void monitor_response();
+    longint index;
+    if (resp_valid !== 1'b1)
+      return;
+    model.response_valid(cycle);
+    if (resp_ready) begin
+      index = model_base + model.next_response;
+      if (model.next_response < model.requests.size()) begin
+        response_cycles[index] = cycle;
+        if (model.requests[model.next_response].kind == KIND_STATUS)
+          last_status = resp_data;
+      end
+      if (trace)
+        $display("cycle %0d: response ID %0d", cycle, resp_id);
+      model.respond(resp_data, resp_id, cycle);
+      responded_total++;
+      stall_cycles = 0;
+    end
+  endfunction
+
+  function automatic void monitor_miss();
+    int owed;
+    if (miss_valid !== 1'b1)
+      return;
+    if (miss_first_valid < 0)
+      miss_first_valid = cycle;
+    if (!miss_ready)
+      return;
+    if (model.miss_entries > 0 && miss_id >= model.miss_entries)
+      fail($sformatf("miss ID %0d, but the block has %0d miss entries", miss_id, model.miss_entries));
+    if (id_beats_owed[miss_id] > 0)
+      fail($sformatf("miss ID %0d reused while the L2 still owes %0d beats for it", miss_id, id_beats_owed[miss_id]));
+    owed = line_beats_owed.exists(miss_addr) ? line_beats_owed[miss_addr] : 0;
+    if (owed > 0)
+      fail($sformatf("second miss request for line %h while the first is outstanding", miss_addr));
+    if (trace)
+      $display("cycle %0d: miss request line %h ID %0d", cycle, miss_addr, miss_id);
+    model.miss_seen(miss_addr, miss_id, miss_first_valid);
+    schedule_beats(model.misses.size() - 1, miss_addr, miss_id);
+    if (id_last_request[miss_id] >= 0) begin
+      reuse_cycles += cycle - id_last_request[miss_id];
+      reuse_count++;
+    end
+    id_last_request[miss_id] = cycle;
+    id_beats_owed[miss_id] += 2;
+    line_beats_owed[miss_addr] = owed + 2;
+    misses_total++;
+    miss_first_valid = -1;
+  endfunction
+
+  function automatic void schedule_beats(int miss, logic [30:0] line, logic [4:0] id);
+    beat_item_t item;
+    int other;
+    bit last_beat;
+    item.miss = miss;
+    item.generation = generation;
+    item.line = line;
+    item.id = id;
+    if (l2_round_fixed > 0) begin
+      last_beat = random.chance(50);
+      other = random.range(l2_round_fixed / 2, l2_round_fixed - 1);
+      item.beat = last_beat;
+      item.due = cycle + l2_round_fixed;
+      beat_queue.push_back(item);
+      item.beat = !last_beat;
+      item.due = cycle + other;
+      beat_queue.push_back(item);
+    end else begin
+      for (int beat = 0; beat < 2; beat++) begin
+        item.beat = beat[0];
+        item.due = cycle + random.range(l2_round_low, l2_round_high);
+        beat_queue.push_back(item);
+      end
+    end
+  endfunction
+
+  function automatic void monitor_fill();
+    if (!(fill_valid && fill_ready === 1'b1))
+      return;
+    fills_total++;
+    if (trace)
+      $display("cycle %0d: fill beat %0d ID %0d line %h", cycle, fill_current.beat, fill_current.id, fill_current.line);
+    if (fill_current.generation == generation && fill_current.miss >= 0) begin
+      model.beat_delivered(fill_current.miss, fill_current.beat, cycle);
+      id_beats_owed[fill_current.id]--;
+      line_beats_owed[fill_current.line]--;
+    end
+    fill_presenting = 0;
+  endfunction
+
+  function automatic void monitor_fault();
+    fault_seen_t report;
+    if (fault_valid !== 1'b1)
+      return;
+    if (fault_first < 0)
+      fault_first = cycle;
+    if (fault_level === 2'd3 && fault_level3_first < 0)
+      fault_level3_first = cycle;
+    if (!fault_ready)
+      return;
+    report.level = fault_level;
+    report.syndrome = fault_syndrome;
+    report.accepted = cycle;
+    report.raised = fault_level === 2'd3 ? fault_level3_first : fault_first;
+    $display("cycle %0d: fault report level %0d syndrome %h", cycle, fault_level, fault_syndrome);
+    fault_log.push_back(report);
+    if (!match_fault(report))
+      fault_unmatched.push_back(report);
+    fault_first = -1;
+    fault_level3_first = -1;
+  endfunction
+
+  function automatic bit match_fault(fault_seen_t report);
+    foreach (fault_expects[i])
+      if (fault_expects[i].level == report.level && fault_expects[i].seen < fault_expects[i].high
+          && ((report.syndrome ^ fault_expects[i].syndrome) & fault_expects[i].care) == 8'h00) begin
+        fault_expects[i].seen++;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void expect_fault(bit [1:0] level, logic [7:0] syndrome, logic [7:0] care, int low, int high, string what);
+    fault_expect_t entry;
+    entry = '{level: level, syndrome: syndrome, care: care, low: low, high: high, seen: 0, what: what};
+    fault_expects.push_back(entry);
+    for (int i = 0; i < fault_unmatched.size(); i++)
+      if (match_fault(fault_unmatched[i])) begin
+        fault_unmatched.delete(i);
+        i--;
+      end
+  endfunction
+
+  function automatic void drain_model();
+    fault_t expected;
+    while (model.faults.size() > 0) begin
+      expected = model.faults.pop_front();
+      expect_fault(expected.level, expected.syndrome, expected.care, model.loss_possible ? 0 : 1, 1, expected.what);
+    end
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+    foreach (fault_unmatched[i])
+      if (cycle - fault_unmatched[i].accepted > 400)
+        fail($sformatf("unexpected fault report at cycle %0d: level %0d syndrome %h",
+                       fault_unmatched[i].accepted, fault_unmatched[i].level, fault_unmatched[i].syndrome));
+    if (port_errors > 0 && failures == 0)
+      fail("port rule broken (see above)");
+  endfunction
+
+  function automatic void reset_in_flight();
+    model_base = model_base + model.requests.size();
+    for (longint i = model_base - model.requests.size() + model.next_response; i < model_base; i++)
+      response_cycles[i] = -2;
+    model.reset();
+    generation++;
+    for (int i = 0; i < 32; i++) begin
+      id_beats_owed[i] = 0;
+      id_last_request[i] = -1;
+    end
+    line_beats_owed.delete();
+    miss_first_valid = -1;
+    fault_first = -1;
+    fault_level3_first = -1;
+    if (!l2_keep_across_reset) begin
+      beat_queue.delete();
+      fill_presenting = 0;
+    end
+    if (fill_presenting)
+      fill_current.miss = -1;
+    foreach (beat_queue[i])
+      beat_queue[i].miss = -1;
+  endfunction
+
+  function automatic void watchdog();
+    if (verbose && cycle % 1000 == 0)
+      $display("cycle %0d: %0d requests, %0d responses, %0d misses, %0d beats, %0d queued, %0d owed", cycle, accepted_total,
+               responded_total, misses_total, fills_total, request_queue.size(), live_beats_owed());
+    if (model.pending_responses() > 0 && resp_ready && !resp_hold)
+      stall_cycles++;
+    else if (model.pending_responses() == 0)
+      stall_cycles = 0;
+    if (stall_cycles > 5000)
+      fail($sformatf("watchdog: no response for 5000 cycles with %0d requests outstanding", model.pending_responses()));
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      $finish;
+    end
+  endfunction
+
+  function automatic bit beat_held(beat_item_t item);
+    if (item.generation == generation && item.miss >= 0 && l2_hold_all)
+      return 1;
+    return l2_held_lines.exists(item.line);
+  endfunction
+
+  function automatic void drive();
+    int ready [$];
+    int pick;
+    bit present_request;
+
+    // requester
+    present_request = request_queue.size() > 0 && request_queue[0].not_before <= cycle + 1;
+    req_valid <= present_request;
+    if (present_request) begin
+      req_type <= request_queue[0].kind;
+      req_addr <= request_queue[0].address;
+      req_id <= request_queue[0].id;
+    end
+
+    // response, miss and fault ports
+    resp_ready <= !resp_hold && random.chance(resp_ready_percent);
+    miss_ready <= !miss_hold && random.chance(miss_ready_percent);
+    fault_ready <= !fault_hold && random.chance(fault_ready_percent);
+
+    // L2: a beat once shown is held until it is taken
+    if (!fill_presenting) begin
+      foreach (beat_queue[i])
+        if (beat_queue[i].due <= cycle + 1 && !beat_held(beat_queue[i]))
+          ready.push_back(i);
+      if (ready.size() > 0 && !random.chance(l2_gap_percent)) begin
+        pick = ready[random.below(ready.size())];
+        fill_current = beat_queue[pick];
+        beat_queue.delete(pick);
+        fill_presenting = 1;
+      end else if (l2_stray_percent > 0 && model.miss_entries > 0 && model.miss_entries < 32
+                   && random.chance(l2_stray_percent)) begin
+        fill_current.miss = -1;
+        fill_current.generation = -1;
+        fill_current.line = 31'(random.next64());
+        fill_current.id = 5'(random.range(model.miss_entries, 31));
+        fill_current.beat = random.chance(50);
+        fill_current.due = cycle;
+        fill_presenting = 1;
+      end
+    end
+    fill_valid <= fill_presenting;
+    if (fill_presenting) begin
+      fill_data <= l2_beat(model.seed, fill_current.line, fill_current.beat);
+      fill_id <= fill_current.id;
+      fill_beat <= fill_current.beat;
+    end else begin
+      fill_data <= 256'(random.next64());
+      fill_id <= 5'(random.next64());
+      fill_beat <= random.chance(50);
+    end
+  endfunction
+
+  // test steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic logic [36:0] address(int set, int tag, bit bank);
+    logic [24:0] tag_bits;
+    tag_bits = 25'(tag) ^ 25'h0A5_5A5A;
+    return {tag_bits, 6'(set), bank, 5'(random.next64())};
+  endfunction
+
+  function automatic logic [36:0] other_half(logic [36:0] value);
+    return {value[36:6], !value[5], 5'(random.next64())};
+  endfunction
+
+  // Random draws are made one statement at a time, since simulators may evaluate arguments
+  // in any order and the stimulus must be the same in all of them.
+  function automatic logic [36:0] any_half(logic [36:0] value);
+    bit bank;
+    bank = random.chance(50);
+    return {value[36:6], bank, 5'(random.next64())};
+  endfunction
+
+  function automatic logic [36:0] random_line(int tag_base, int tag_count, bit random_bank = 1);
+    int set;
+    int tag;
+    bit bank;
+    set = random.below(SETS);
+    tag = tag_base + random.below(tag_count);
+    bank = random_bank ? random.chance(50) : 1'b0;
+    return address(set, tag, bank);
+  endfunction
+
+  function automatic void configure_any(int number_base, int number_count);
+    int number;
+    number = number_base + random.below(number_count);
+    configure(number, 32'(random.next64()));
+  endfunction
+
+  function automatic void send(bit [1:0] kind, logic [36:0] value, longint not_before = 0);
+    request_item_t item;
+    item.kind = kind;
+    item.address = value;
+    item.id = 6'(random.next64());
+    item.not_before = not_before;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void read(logic [36:0] value, longint not_before = 0);
+    send(KIND_READ, value, not_before);
+  endfunction
+
+  function automatic void configure(int number, logic [31:0] value, longint not_before = 0);
+    send(KIND_CONFIG, {5'(number), value}, not_before);
+  endfunction
+
+  function automatic void status(longint not_before = 0);
+    send(KIND_STATUS, 37'(random.next64()), not_before);
+  endfunction
+
+  // the global number that the next request sent will get
+  function automatic longint next_request();
+    return accepted_total + request_queue.size();
+  endfunction
+
+  task automatic wait_responses(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || model.pending_responses() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests still unanswered after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int live_beats_owed();
+    int owed;
+    owed = 0;
+    for (int i = 0; i < 32; i++)
+      owed += id_beats_owed[i];
+    return owed;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    wait_responses(limit);
+    waited = 0;
+    while (live_beats_owed() > 0 || fill_presenting) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail("L2 beats still owed at idle");
+        return;
+      end
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic wait_misses(longint count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (misses_total < count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("miss request %0d did not come within %0d cycles", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint number, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (accepted_total <= number) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request %0d not taken within %0d cycles", number, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request(longint number, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (accepted_total <= number || response_cycles[number] == -1) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request %0d unanswered after %0d cycles", number, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits for late reports, then holds every expectation to its count and clears them.
+  task automatic check_faults(string step, int settle = 40);
+    wait_cycles(settle);
+    foreach (fault_unmatched[i])
+      fail($sformatf("%s: unexpected fault report at cycle %0d: level %0d syndrome %h", step,
+                     fault_unmatched[i].accepted, fault_unmatched[i].level, fault_unmatched[i].syndrome));
+    foreach (fault_expects[i])
+      if (fault_expects[i].seen < fault_expects[i].low || fault_expects[i].seen > fault_expects[i].high)
+        fail($sformatf("%s: %s: %0d reports of level %0d syndrome %h, expected %0d to %0d", step, fault_expects[i].what,
+                       fault_expects[i].seen, fault_expects[i].level, fault_expects[i].syndrome,
+                       fault_expects[i].low, fault_expects[i].high));
+    fault_unmatched.delete();
+    fault_expects.delete();
+    fault_log.delete();
+  endtask
+
+  // The copies scrub in lockstep, so the two reports of one error come a few cycles apart.
+  function automatic void check_scrub_pair(logic [7:0] syndrome);
+    longint taken [2];
+    taken[0] = -1;
+    taken[1] = -1;
+    foreach (fault_log[i])
+      if (fault_log[i].level == 1 && fault_log[i].syndrome[6:0] == syndrome[6:0])
+        taken[fault_log[i].syndrome[7]] = fault_log[i].accepted;
+    if (taken[0] < 0 || taken[1] < 0 || taken[1] - taken[0] > 6 || taken[0] - taken[1] > 6)
+      fail($sformatf("scrub reports of syndrome %h from the two copies at cycles %0d and %0d", syndrome[6:0], taken[0],
+                     taken[1]));
+  endfunction
+
+  function automatic int count_reports(bit [1:0] level, int copy);
+    int count;
+    count = 0;
+    foreach (fault_log[i])
+      if (fault_log[i].level == level && (copy < 0 || fault_log[i].syndrome[7] == copy[0]))
+        count++;
+    return count;
+  endfunction
+
+  // Drives rst_n between edges, since the block takes it asynchronously.
+  task automatic apply_reset(int low_cycles);
+    @(cycle_done);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    request_queue.delete();
+    repeat (low_cycles) @(cycle_done);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    @(cycle_done);
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    int waited;
+    waited = 0;
+    while (waiting_first_ready) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail("req_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // reset, then learn MISS_ENTRIES from a status read
+  task automatic start(int scrub = -1);
+    apply_reset(8);
+    if (scrub >= 0)
+      configure(REG_SCRUB, 32'(scrub));
+    status();
+    wait_ready();
+    wait_responses();
+    if (verbose)
+      $display("the block has %0d miss entries", model.miss_entries);
+  endtask
+
+  function automatic void l2_timing(int low, int high, int fixed = 0);
+    l2_round_low = low;
+    l2_round_high = high;
+    l2_round_fixed = fixed;
+  endfunction
+
+  // Lets a held line's beats go, the given beat first, from the given cycle.
+  function automatic void l2_release(logic [30:0] line, int first_beat = -1, longint from = -1, int gap = 3);
+    if (from < 0)
+      from = cycle + 1;
+    if (l2_held_lines.exists(line))
+      l2_held_lines.delete(line);
+    if (first_beat < 0)
+      return;
+    foreach (beat_queue[i])
+      if (beat_queue[i].line == line && beat_queue[i].generation == generation)
+        beat_queue[i].due = from + ((beat_queue[i].beat == first_beat[0]) ? 0 : gap);
+  endfunction
+
+  // the model's own view of a set, for tests that need a known victim
+  function automatic int way_of(logic [36:0] value);
+    int set;
+    set = set_of(value);
+    if (model.sets[set].unknown || model.sets[set].candidates.size() != 1)
+      return -1;
+    return model.sets[set].candidates[0].find(tag_of(value));
+  endfunction
+
+  function automatic logic [36:0] victim_address(int set, bit bank);
+    tl1_candidate state;
+    int way;
+    if (model.sets[set].unknown || model.sets[set].candidates.size() != 1) begin
+      fail($sformatf("test error: the model has no single state for set %0d", set));
+      return '0;
+    end
+    state = model.sets[set].candidates[0];
+    way = choose_victim(state.resident, 4'b0000, state.plru);
+    if (!state.resident[way]) begin
+      fail($sformatf("test error: set %0d has an empty way", set));
+      return '0;
+    end
+    return {state.tag[way], 6'(set), bank, 5'(random.next64())};
+  endfunction
+
+  function automatic logic [7:0] tag_syndrome(int copy, logic [36:0] value);
+    int way;
+    way = way_of(value);
+    if (way < 0)
+      fail("test error: way of an injected tag unknown");
+    return ecc_syndrome(copy, 1, way / 2, way);
+  endfunction
+
+  // reads new lines, tags base up, into a set
+  task automatic fill_ways(int set, int base, int count);
+    for (int t = 0; t < count; t++)
+      read(address(set, base + t, random.chance(50)));
+    wait_idle();
+  endtask
+
+  // Arms an injection while a fill is held, then lets the fill go.  The register write is
+  // answered only after the held read, so the fill waits for its transfer and a margin instead.
+  task automatic arm_during_fill(logic [36:0] value, int number, logic [31:0] setting, logic [31:0] second = 0);
+    logic [30:0] line;
+    longint earlier;
+    longint written;
+    line = line_of(value);
+    l2_held_lines[line] = 1;
+    earlier = misses_total;
+    read(value);
+    wait_misses(earlier + 1);
+    written = next_request();
+    configure(number, setting);
+    if (second != 0)
+      configure(number, second);
+    wait_accepted(next_request() - 1);
+    wait_cycles(20);
+    l2_release(line, !value[5]);
+    wait_idle();
+  endtask
+
+  function automatic logic [31:0] data_setting(bit in_main, bit in_checker, int word, int first_bit, int second_bit);
+    logic [31:0] setting;
+    setting = 32'h8000_0000 | (32'(in_checker) << 29) | (32'(in_main) << 28) | (32'(word) << 24) | 32'(first_bit);
+    if (second_bit >= 0)
+      setting = setting | 32'h8000 | (32'(second_bit) << 8);
+    return setting;
+  endfunction
+
+  function automatic logic [31:0] tag_setting(bit in_main, bit in_checker, int first_bit, int second_bit);
+    logic [31:0] setting;
+    setting = 32'h8000_0000 | (32'(in_checker) << 29) | (32'(in_main) << 28) | 32'(first_bit);
+    if (second_bit >= 0)
+      setting = setting | 32'h8000 | (32'(second_bit) << 8);
+    return setting;
+  endfunction
+
+  // The miss that fetches the line reads the other half, so the corrupted half is read later.
+  task automatic inject_data(logic [36:0] value, bit in_main, bit in_checker, int word, int first_bit, int second_bit);
+    arm_during_fill(other_half(value), REG_DATA_INJECT, data_setting(in_main, in_checker, word, first_bit, second_bit));
+  endtask
+
+  task automatic inject_tag(logic [36:0] value, bit in_main, bit in_checker, int first_bit, int second_bit);
+    arm_during_fill(value, REG_TAG_INJECT, tag_setting(in_main, in_checker, first_bit, second_bit));
+  endtask
+
+  task automatic read_status();
+    longint number;
+    number = next_request();
+    status();
+    wait_request(number);
+  endtask
+
+  // Runs
+
+  // Sustained hits over a resident working set, then a mixed texture-like phase.
+  task automatic test_workload();
+    logic [36:0] lines [$];
+    longint first;
+    longint last;
+    longint misses_before;
+    int count;
+    int pick;
+    real rate;
+
+    start();
+    l2_timing(20, 48);
+
+    for (int t = 0; t < 4; t++)
+      for (int s = 0; s < SETS; s++)
+        lines.push_back(address(s, 100 + t, random.chance(50)));
+    foreach (lines[i])
+      read(lines[i]);
+    wait_idle();
+
+    // back-to-back hits, in 2x2 footprints over neighbouring lines
+    count = 3000;
+    misses_before = misses_total;
+    first = next_request();
+    pick = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 4 == 0)
+        pick = random.below(lines.size());
+      read({lines[(pick + i % 4 / 2) % lines.size()][36:6], i[0], 5'(random.next64())});
+    end
+    last = next_request() - 1;
+    wait_request(last);
+    if (misses_total != misses_before)
+      fail("the hit window took miss requests");
+    rate = 32.0 * real'(last - first + 1) / real'(response_cycles[last] - response_cycles[first] + 1);
+    $display("FIGURE hit_bytes_per_cycle %0.3f", rate);
+    if (rate < 31.9)
+      fail($sformatf("sustained hit rate %0.3f bytes per cycle, below 31.9", rate));
+
+    // mixed traffic: mostly hits, some new lines, an occasional status read
+    for (int i = 0; i < 1500; i++) begin
+      if (random.chance(1))
+        status();
+      else if (random.chance(6))
+        read(random_line(200, 64));
+      else
+        read(any_half(lines[random.below(lines.size())]));
+    end
+    wait_idle();
+    check_faults("workload");
+  endtask
+
+  // An uncontended hit is answered in exactly seven cycles; then registers among reads.
+  task automatic test_latency();
+    logic [36:0] line;
+    logic [36:0] lines [$];
+    longint number;
+    longint latency;
+    longint worst;
+    int choice;
+
+    start();
+    l2_timing(10, 30);
+    worst = 0;
+    for (int i = 0; i < 6; i++) begin
+      line = address(3 + 9 * i, 40 + i, i[0]);
+      read(line);
+      wait_idle();
+      for (int j = 0; j < 3; j++) begin
+        wait_cycles(20 + j);
+        number = next_request();
+        read(j[0] ? other_half(line) : line);
+        wait_request(number);
+        latency = response_cycles[number] - accept_cycles[number];
+        if (latency > worst)
+          worst = latency;
+        if (latency != 7)
+          fail($sformatf("hit latency %0d cycles, expected 7", latency));
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // configuration writes, status reads and reserved requests among reads
+    for (int i = 0; i < 24; i++)
+      lines.push_back(random_line(60, 3, 0));
+    for (int i = 0; i < 600; i++) begin
+      choice = random.below(100);
+      if (choice < 55)
+        read(any_half(lines[random.below(lines.size())]));
+      else if (choice < 62)
+        configure(REG_SCRUB, random.chance(30) ? 32'(random.below(3)) : 32'(random.next64()));
+      else if (choice < 69)
+        configure(REG_MASK, 32'(random.next64()));
+      else if (choice < 74)
+        configure_any(5, 27);
+      else if (choice < 88)
+        status();
+      else
+        send(KIND_RESERVED, 37'(random.next64()));
+      if (random.chance(10))
+        request_queue[request_queue.size() - 1].not_before = cycle + i + random.below(30);
+    end
+    wait_idle();
+    check_faults("registers");
+  endtask
+
+  // Random misses against a 64-cycle L2, beats in any order.
+  task automatic test_miss_rate();
+    longint start_cycle;
+    longint start_misses;
+    real rate;
+    logic [36:0] recent [$];
+
+    start();
+    l2_timing(0, 0, 64);
+    for (int i = 0; i < 2000; i++) begin
+      if (recent.size() > 0 && random.chance(4))
+        read(other_half(recent[random.below(recent.size())]));
+      else begin
+        recent.push_back(random_line(1000, 4000));
+        read(recent[recent.size() - 1]);
+        if (recent.size() > 32)
+          void'(recent.pop_front());
+      end
+    end
+    wait_cycles(400);
+    start_cycle = cycle;
+    start_misses = misses_total;
+    reuse_cycles = 0;
+    reuse_count = 0;
+    while (request_queue.size() > 100)
+      @(cycle_done);
+    rate = real'(misses_total - start_misses) / real'(cycle - start_cycle);
+    $display("FIGURE miss_lines_per_cycle %0.4f", rate);
+    $display("miss rate: %0d lines in %0d cycles, one every %0.2f cycles, %0d miss entries each reused every %0.1f cycles",
+             misses_total - start_misses, cycle - start_cycle, 1.0 / rate, model.miss_entries,
+             real'(reuse_cycles) / real'(reuse_count));
+    wait_idle();
+    check_faults("miss rate");
+  endtask
+
+  // Random traffic over five lines a set, with back-pressure everywhere.
+  task automatic test_random();
+    logic [36:0] lines [$];
+    int choice;
+    int set;
+
+    start();
+    l2_timing(2, 90);
+    l2_gap_percent = 10;
+    l2_stray_percent = 2;
+    resp_ready_percent = 75;
+    miss_ready_percent = 80;
+    fault_ready_percent = 60;
+    for (int i = 0; i < 8; i++) begin
+      set = random.below(SETS);
+      for (int t = 0; t < 5; t++)
+        lines.push_back(address(set, 300 + 8 * i + t, 0));
+    end
+    for (int i = 0; i < 2500; i++) begin
+      choice = random.below(100);
+      if (choice < 80)
+        read(any_half(lines[random.below(lines.size())]));
+      else if (choice < 88)
+        read(random_line(400, 16));
+      else if (choice < 92)
+        status();
+      else if (choice < 95)
+        begin
+          int number;
+          number = random.chance(50) ? REG_SCRUB : REG_MASK;
+          configure(number, 32'(random.below(4)));
+        end
+      else if (choice < 97)
+        send(KIND_RESERVED, 37'(random.next64()));
+      else
+        configure_any(5, 27);
+      if (random.chance(15))
+        request_queue[request_queue.size() - 1].not_before = cycle + i + random.below(20);
+    end
+    wait_idle();
+    resp_ready_percent = 100;
+    miss_ready_percent = 100;
+    fault_ready_percent = 100;
+    l2_stray_percent = 0;
+    l2_gap_percent = 0;
+    check_faults("random");
+  endtask
+
+  // Back-pressure on the response, miss and fault ports.
+  task automatic test_backpressure();
+    logic [36:0] lines [$];
+    logic [36:0] fresh;
+    logic [36:0] victim_line;
+    longint taken;
+    longint number;
+    int set;
+    int entries;
+    int reports;
+    int lost;
+    logic [36:0] checker_line;
+    logic [36:0] main_line;
+    logic [36:0] both_line;
+
+    start(0);
+    l2_timing(10, 40);
+    entries = model.miss_entries;
+
+    // responses held: the block fills up, stops taking requests and loses nothing
+    for (int i = 0; i < 32; i++)
+      lines.push_back(address(i, 20, 0));
+    foreach (lines[i])
+      read(lines[i]);
+    wait_idle();
+    resp_hold = 1;
+    taken = accepted_total;
+    for (int i = 0; i < 200; i++)
+      read(other_half(lines[random.below(lines.size())]));
+    wait_cycles(300);
+    if (req_ready !== 1'b0)
+      fail("req_ready still high with responses held for 300 cycles");
+    $display("responses held: %0d requests taken before req_ready fell", accepted_total - taken);
+    resp_hold = 0;
+    wait_idle();
+
+    // a victim hit behind a nearly full queue, at several fill levels
+    for (int extra = -4; extra <= 3; extra++) begin
+      set = 44 + extra;
+      fill_ways(set, 500, 4);
+      victim_line = victim_address(set, 1);
+      resp_hold = 1;
+      for (int i = 0; i < 2 * entries + extra; i++)
+        read(other_half(lines[random.below(lines.size())]));
+      read(address(set, 510, 0));
+      read(victim_line);
+      wait_cycles(120);
+      resp_hold = 0;
+      wait_idle();
+    end
+
+    // miss requests held: hits ahead of the miss still flow, the miss and hits behind it wait
+    fresh = address(50, 600, 0);
+    miss_hold = 1;
+    number = next_request();
+    for (int i = 0; i < 6; i++)
+      read(lines[i]);
+    read(fresh);
+    for (int i = 0; i < 6; i++)
+      read(lines[10 + i]);
+    wait_request(number + 5, 200);
+    wait_cycles(100);
+    if (response_cycles[number + 6] != -1)
+      fail("a miss was answered while its miss request was held");
+    miss_hold = 0;
+    wait_idle();
+
+    // miss_ready toggling under a stream of misses
+    miss_ready_percent = 30;
+    for (int i = 0; i < 200; i++)
+      read(random.chance(40) ? lines[random.below(lines.size())] : random_line(700, 50, 0));
+    wait_idle();
+    miss_ready_percent = 100;
+
+    // fault reports held: more events than a copy queues, so some are counted as lost
+    fresh = address(9, 800, 0);
+    inject_data(fresh, 1, 1, 2, 11, -1);
+    check_faults("injection for the held fault port");
+    fault_hold = 1;
+    model.loss_possible = 1;
+    for (int i = 0; i < 8; i++)
+      read(fresh);
+    wait_responses();
+    wait_cycles(200);
+    if (fault_valid !== 1'b1)
+      fail("no fault report waiting while fault_ready is held low");
+    fault_hold = 0;
+    wait_cycles(60);
+    read_status();
+    reports = count_reports(2'd1, 0);
+    lost = int'(last_status[199:192]);
+    if (reports + lost != 8 || lost < 3)
+      fail($sformatf("held fault port: %0d main reports and %0d lost, expected 8 events with at least 3 lost",
+                     reports, lost));
+    if (count_reports(2'd1, 1) < 4)
+      fail($sformatf("held fault port: %0d checker reports, expected at least 4", count_reports(2'd1, 1)));
+    model.loss_possible = 0;
+    for (int i = 0; i < lost; i++)
+      model.add_event(COUNT_LOST, 0, cycle);
+    check_faults("held fault port");
+
+    // waiting reports leave by level, then oldest first, whichever copy raised them
+    start(0);
+    checker_line = address(11, 810, 0);
+    main_line = address(12, 810, 0);
+    both_line = address(13, 810, 0);
+    inject_data(checker_line, 0, 1, 1, 3, -1);
+    inject_data(main_line, 1, 0, 2, 4, -1);
+    inject_data(both_line, 1, 1, 3, 5, 6);
+    check_faults("report order setup");
+    // The first report is shown at once and must be held, so the order is seen in those behind it.
+    for (int step = 0; step < 3; step++) begin
+      fault_hold = 1;
+      read(step == 0 ? main_line : checker_line);
+      wait_idle();
+      read(step == 1 ? main_line : step == 0 ? checker_line : main_line);
+      wait_idle();
+      read(step == 0 ? main_line : step == 1 ? checker_line : both_line);
+      wait_idle();
+      fault_hold = 0;
+      wait_cycles(30);
+      if (fault_log.size() != 3 + step / 2)
+        fail($sformatf("report order %0d: %0d reports", step, fault_log.size()));
+      else if (step < 2 && (fault_log[1].syndrome[7] == step[0] || fault_log[2].syndrome[7] != step[0]))
+        fail($sformatf("report order %0d: waiting reports of one level did not leave oldest first", step));
+      else if (step == 2 && (fault_log[1].level != 2 || fault_log[2].level != 2 || fault_log[3].level != 1))
+        fail("report order: a waiting level 1 report went ahead of newer level 2 reports");
+      check_faults($sformatf("report order %0d", step));
+    end
+
+    // everything at random, no errors
+    resp_ready_percent = 40;
+    miss_ready_percent = 40;
+    fault_ready_percent = 20;
+    for (int i = 0; i < 400; i++)
+      read(random.chance(70) ? lines[random.below(lines.size())] : random_line(900, 40, 0));
+    status();
+    wait_idle();
+    resp_ready_percent = 100;
+    miss_ready_percent = 100;
+    fault_ready_percent = 100;
+    check_faults("back-pressure");
+  endtask
+
+  // Resets alone, during initialization and in mid-traffic, each followed by an access in its first cycle.
+  task automatic test_reset();
+    logic [36:0] lines [$];
+    longint number;
+    longint earlier;
+    int entries;
+
+    // first reset, with a miss waiting for the first cycle of req_ready
+    apply_reset(8);
+    number = next_request();
+    read(address(7, 30, 0));
+    status();
+    wait_ready();
+    wait_responses();
+    if (accept_cycles[number] != first_ready_cycle)
+      fail($sformatf("first request taken at cycle %0d, req_ready rose at %0d", accept_cycles[number], first_ready_cycle));
+    entries = model.miss_entries;
+    l2_timing(5, 60);
+
+    // scrub every idle cycle straight after reset: no report from the initialized macros
+    apply_reset(4);
+    number = next_request();
+    configure(REG_SCRUB, 1);
+    wait_ready();
+    wait_responses();
+    if (accept_cycles[number] != first_ready_cycle)
+      fail("scrub interval write not taken in the first cycle of req_ready");
+    wait_cycles(600);
+    for (int i = 0; i < 64; i++)
+      read(address(i, 31, i[0]));
+    status();
+    wait_idle();
+    check_faults("scrub after reset");
+
+    // reset alone, then a miss in the first cycle
+    wait_cycles(50);
+    apply_reset(3);
+    number = next_request();
+    read(address(7, 30, 1));
+    wait_ready();
+    wait_responses();
+    if (accept_cycles[number] != first_ready_cycle)
+      fail("read after an idle reset not taken in the first cycle of req_ready");
+
+    // reset again during the initialization
+    wait_cycles(20);
+    apply_reset(5);
+    wait_cycles(100);
+    apply_reset(2);
+    number = next_request();
+    read(address(8, 30, 0));
+    wait_ready();
+    wait_responses();
+    if (accept_cycles[number] != first_ready_cycle)
+      fail("read after a reset during initialization not taken in the first cycle of req_ready");
+
+    // mid-traffic: every miss entry outstanding, the L2 holding beats across the reset
+    for (int i = 0; i < 16; i++)
+      lines.push_back(address(i, 32, 0));
+    foreach (lines[i])
+      read(lines[i]);
+    wait_idle();
+    l2_hold_all = 1;
+    l2_keep_across_reset = 1;
+    resp_ready_percent = 70;
+    earlier = misses_total;
+    for (int i = 0; i < entries + 8; i++) begin
+      read(address(i % SETS, 33 + i / SETS, 1));
+      read(lines[i % 16]);
+    end
+    wait_misses(earlier + entries);
+    wait_cycles(10);
+    if (live_beats_owed() != 2 * entries)
+      fail($sformatf("%0d beats owed before the mid-traffic reset, expected %0d", live_beats_owed(), 2 * entries));
+    apply_reset(6);
+    // the held beats arrive during the initialization, for IDs that will be used again
+    l2_hold_all = 0;
+    foreach (beat_queue[i])
+      beat_queue[i].due = cycle + random.range(2, 200);
+    number = next_request();
+    read(address(9, 33, 0));
+    for (int i = 0; i < 2 * entries; i++)
+      read(address((10 + i) % SETS, 34, i[0]));
+    wait_ready();
+    if (beat_queue.size() > 0 || fill_presenting)
+      fail("test error: held beats not delivered during the initialization");
+    l2_keep_across_reset = 0;
+    wait_idle();
+    resp_ready_percent = 100;
+    if (accept_cycles[number] != first_ready_cycle)
+      fail("miss after the mid-traffic reset not taken in the first cycle of req_ready");
+    status();
+    wait_idle();
+
+    // beats for free entries are dropped, whatever their ID
+    for (int i = 0; i < entries; i++) begin
+      fill_current.miss = -1;
+      fill_current.generation = -1;
+      fill_current.line = 31'(random.next64());
+      fill_current.id = 5'(i);
+      fill_current.beat = i[0];
+      fill_presenting = 1;
+      @(cycle_done);
+      while (fill_presenting)
+        @(cycle_done);
+    end
+    for (int i = 0; i < entries; i++)
+      read(address(20 + i % 40, 36, i[0]));
+    wait_idle();
+
+    // a reset with every entry outstanding, the L2 dropping its beats: every entry is free again
+    l2_hold_all = 1;
+    for (int i = 0; i < entries; i++)
+      read(address(i % SETS, 37, 0));
+    wait_misses(misses_total + entries);
+    apply_reset(3);
+    l2_hold_all = 0;
+    wait_ready();
+    l2_hold_all = 1;
+    earlier = misses_total;
+    for (int i = 0; i < entries; i++)
+      read(address(i % SETS, 38, 0));
+    wait_misses(earlier + entries);
+    wait_cycles(10);
+    if (live_beats_owed() != 2 * entries)
+      fail("not every miss entry could be used after a reset that dropped the L2's beats");
+    l2_hold_all = 0;
+    wait_idle();
+    check_faults("reset");
+  endtask
+
+  // Error injection into the data banks: each copy alone and both, masks and the scrubber.
+  task automatic test_ecc_data();
+    logic [36:0] line;
+    longint earlier;
+
+    start(0);
+    l2_timing(6, 30);
+
+    // a corrected error in one copy is reported for that copy alone, never as a mismatch
+    line = address(1, 50, 0);
+    inject_data(line, 1, 0, 1, 5, -1);
+    read(line);
+    wait_idle();
+    check_faults("corrected data error in the main copy");
+    line = address(2, 50, 1);
+    inject_data(line, 0, 1, 3, 70, -1);
+    read(line);
+    read(line);
+    wait_idle();
+    check_faults("corrected data error in the checker copy");
+    line = address(3, 50, 0);
+    inject_data(line, 1, 1, 0, 63, -1);
+    read(line);
+    status();
+    wait_idle();
+    check_faults("corrected data error in both copies");
+
+    // uncorrectable in both copies: word returned as read, line refetched
+    line = address(4, 50, 1);
+    inject_data(line, 1, 1, 2, 7, 40);
+    earlier = misses_total;
+    read(line);
+    wait_idle();
+    read(line);
+    wait_idle();
+    if (misses_total != earlier + 1)
+      fail("line with an uncorrectable data error was not refetched");
+    line = address(5, 50, 0);
+    inject_data(line, 1, 1, 0, 64, 71);
+    read(line);
+    wait_idle();
+    read(line);
+    status();
+    wait_idle();
+    check_faults("uncorrectable data errors in both copies");
+
+    // fault mask: events counted, reports removed
+    configure(REG_MASK, 1);
+    line = address(6, 50, 0);
+    inject_data(line, 1, 1, 1, 3, -1);
+    read(line);
+    wait_idle();
+    configure(REG_MASK, 2);
+    line = address(7, 50, 1);
+    inject_data(line, 1, 1, 3, 2, 9);
+    read(line);
+    wait_idle();
+    configure(REG_MASK, 0);
+    status();
+    wait_idle();
+    check_faults("masked reports");
+
+    // disarming and replacing an armed injection
+    line = address(8, 50, 0);
+    arm_during_fill(other_half(line), REG_DATA_INJECT, data_setting(1, 1, 1, 4, -1), 32'h1100_0004);
+    read(line);
+    wait_idle();
+    line = address(9, 50, 0);
+    arm_during_fill(other_half(line), REG_DATA_INJECT, data_setting(1, 1, 1, 4, -1), data_setting(1, 0, 2, 12, -1));
+    read(line);
+    status();
+    wait_idle();
+    check_faults("disarm and replace");
+
+    // every bit of both bit fields: two flips one field bit apart, each way round
+    for (int k = 0; k < 7; k++)
+      for (int order = 0; order < 2; order++) begin
+        line = address(13 + 2 * k + order, 51, order[0]);
+        inject_data(line, 1, 1, k % 4, order ? (1 << k) : 0, order ? 0 : (1 << k));
+        read(line);
+        wait_idle();
+      end
+    read_status();
+    check_faults("injection bit fields");
+
+    // A read answered from an uncorrectable half while the other half is still on its way: the
+    // line must still be invalid once the second beat lands, and a reset must not leave it so.
+    for (int variant = 0; variant < 2; variant++) begin
+      line = address(40 + variant, 52, variant[0]);
+      l2_held_lines[line_of(line)] = 1;
+      earlier = misses_total;
+      read(line);
+      wait_misses(earlier + 1);
+      configure(REG_DATA_INJECT, data_setting(1, 1, 1, 9, 10));
+      wait_accepted(next_request() - 1);
+      wait_cycles(20);
+      l2_release(line_of(line), line[5], cycle + 1, variant ? 200 : 40);
+      if (variant == 0) begin
+        wait_idle();
+        earlier = misses_total;
+        read(line);
+        wait_idle();
+        if (misses_total != earlier + 1)
+          fail("line answered from an uncorrectable half was not refetched");
+        check_faults("uncorrectable half answered early");
+      end else begin
+        wait_cycles(25);
+        check_faults("uncorrectable half before a reset");
+        apply_reset(4);
+        configure(REG_SCRUB, 0);
+        for (int i = 0; i < 2 * model.miss_entries; i++)
+          read(address(i % SETS, 53 + i / SETS, 0));
+        wait_ready();
+        wait_idle();
+        for (int i = 0; i < 2 * model.miss_entries; i++)
+          read(address(i % SETS, 53 + i / SETS, 1));
+        wait_idle();
+        check_faults("lines after a reset during an uncorrectable fill");
+      end
+    end
+
+    // an uncorrectable error in one copy: level 2 from that copy, then a mismatch
+    line = address(10, 50, 0);
+    inject_data(line, 1, 0, 2, 1, 2);
+    read(line);
+    wait_idle();
+    check_faults("uncorrectable data error in the main copy");
+    start(0);
+    line = address(11, 50, 1);
+    inject_data(line, 0, 1, 1, 30, 31);
+    read(line);
+    wait_idle();
+    check_faults("uncorrectable data error in the checker copy");
+
+    // the scrubber finds and rewrites a corrected error
+    start(0);
+    line = address(12, 50, 1);
+    inject_data(line, 1, 1, 2, 17, -1);
+    check_faults("scrub setup");
+    expect_fault(2'd1, ecc_syndrome(0, 0, 1, 2), 8'hFF, 1, 1, "scrub of the main copy");
+    expect_fault(2'd1, ecc_syndrome(1, 0, 1, 2), 8'hFF, 1, 1, "scrub of the checker copy");
+    earlier = cycle;
+    configure(REG_SCRUB, 1);
+    wait_cycles(1400);
+    configure(REG_SCRUB, 0);
+    wait_idle();
+    model.add_event(COUNT_DATA_CORRECTED, earlier, cycle);
+    model.clear_data_error(0, line_of(line), 1);
+    model.clear_data_error(1, line_of(line), 1);
+    check_scrub_pair(ecc_syndrome(0, 0, 1, 2));
+    check_faults("scrub");
+    read(line);
+    status();
+    wait_idle();
+    check_faults("read after scrub");
+  endtask
+
+  // Error injection into the tags, and two uncorrectable events lined up.
+  task automatic test_ecc_tag();
+    logic [36:0] line;
+    logic [36:0] data_line;
+    logic [7:0] syndrome [2];
+    longint earlier;
+    longint when;
+    int reports;
+    int lost;
+    int lost_before;
+
+    start(0);
+    l2_timing(6, 30);
+
+    // a corrected tag error in one copy: the read still hits, level 1, no mismatch
+    fill_ways(20, 60, 2);
+    line = address(20, 70, 0);
+    inject_tag(line, 1, 0, 7, -1);
+    earlier = misses_total;
+    read(other_half(line));
+    wait_idle();
+    if (misses_total != earlier)
+      fail("read of a line with a corrected tag error in the main copy did not hit");
+    check_faults("corrected tag error in the main copy");
+
+    line = address(21, 70, 0);
+    inject_tag(line, 0, 1, 26, -1);
+    earlier = misses_total;
+    read(line);
+    read(other_half(line));
+    wait_idle();
+    if (misses_total != earlier)
+      fail("read of a line with a corrected tag error in the checker copy did not hit");
+    check_faults("corrected tag error in the checker copy");
+
+    // uncorrectable in both, in the last way of a full set: the way misses and is refilled
+    fill_ways(22, 60, 3);
+    line = address(22, 64, 0);
+    inject_tag(line, 1, 1, 3, 20);
+    earlier = misses_total;
+    read(line);
+    wait_idle();
+    if (misses_total != earlier + 1)
+      fail("read of a line with an uncorrectable tag error did not miss");
+    read(line);
+    status();
+    wait_idle();
+    check_faults("uncorrectable tag error in both copies");
+
+    // the scrubber finds and rewrites every corrected tag error left so far, this one too
+    line = address(23, 70, 1);
+    inject_tag(line, 1, 1, 12, -1);
+    check_faults("tag scrub setup");
+    earlier = cycle;
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < SETS; s++)
+        if (model.tag_errors[c][s].active && $countones(model.tag_errors[c][s].mask) == 1) begin
+          expect_fault(2'd1, ecc_syndrome(c, 1, model.tag_errors[c][s].way / 2, model.tag_errors[c][s].way), 8'hFF, 1, 1,
+                       $sformatf("tag scrub of set %0d in copy %0d", s, c));
+          if (c == COPY_MAIN)
+            model.add_event(COUNT_TAG_CORRECTED, earlier, earlier + 1400);
+          model.clear_tag_error(c, s);
+        end
+    configure(REG_SCRUB, 1);
+    wait_cycles(1400);
+    configure(REG_SCRUB, 0);
+    wait_idle();
+    check_scrub_pair(tag_syndrome(0, line));
+    check_faults("tag scrub");
+    read(line);
+    status();
+    wait_idle();
+    check_faults("read after tag scrub");
+
+    // two uncorrectable events lined up: two reports, or one and a lost count
+    for (int offset = 0; offset < 8; offset++) begin
+      data_line = address(30 + offset, 80, 0);
+      line = address(40 + offset, 80, 0);
+      inject_data(data_line, 1, 1, 1, 8, 9);
+      inject_tag(line, 1, 1, 1, 2);
+      read_status();
+      lost_before = int'(last_status[199:192]);
+      check_faults("line-up setup");
+      model.loss_possible = 1;
+      when = cycle + 4;
+      read(data_line, when);
+      read(line, when + offset);
+      wait_idle();
+      read_status();
+      lost = int'(last_status[199:192]) - lost_before;
+      reports = count_reports(2'd2, 0);
+      if (reports + lost != 2)
+        fail($sformatf("uncorrectable events %0d cycles apart: %0d main reports and %0d lost", offset, reports, lost));
+      if (count_reports(2'd2, 1) < 1 || count_reports(2'd2, 1) > 2)
+        fail($sformatf("uncorrectable events %0d cycles apart: %0d checker reports", offset, count_reports(2'd2, 1)));
+      model.loss_possible = 0;
+      for (int i = 0; i < lost; i++)
+        model.add_event(COUNT_LOST, 0, cycle);
+      check_faults("line-up");
+    end
+
+    // every bit of both tag bit fields: two flips one field bit apart, each way round
+    for (int k = 0; k < 5; k++)
+      for (int order = 0; order < 2; order++) begin
+        line = address(48 + 2 * k + order, 85, 0);
+        inject_tag(line, 1, 1, order ? (1 << k) : 0, order ? 0 : (1 << k));
+        earlier = misses_total;
+        read(line);
+        wait_idle();
+        if (misses_total != earlier + 1)
+          fail($sformatf("tag error on bits %0d and %0d did not make the way miss", order ? (1 << k) : 0, order ? 0 : (1 << k)));
+      end
+    read_status();
+    check_faults("tag injection bit fields");
+
+    // uncorrectable tag error in one copy: level 2 and a mismatch
+    fill_ways(24, 60, 3);
+    line = address(24, 65, 0);
+    inject_tag(line, 1, 0, 0, 31);
+    read(line);
+    wait_idle();
+    check_faults("uncorrectable tag error in the main copy");
+  endtask
+
+  // Comparator injection on each group, 100 cycles apart without a reset, and a mismatch over a waiting report.
+  task automatic test_lockstep();
+    logic [36:0] lines [$];
+    logic [36:0] line;
+    longint number;
+    longint flagged;
+    longint worst;
+    int group;
+    int order [$];
+
+    start(0);
+    l2_timing(6, 30);
+    for (int i = 0; i < 16; i++)
+      lines.push_back(address(i, 90, 0));
+    foreach (lines[i])
+      read(lines[i]);
+    wait_idle();
+
+    // Group 5 (miss payload) is compared only while a miss request is valid, so it is left out.
+    worst = 0;
+    order = '{3, 2, 1, 0, 4, 6, 3};
+    foreach (order[i]) begin
+      group = order[i];
+      for (int j = 0; j < 5; j++)
+        read(lines[random.below(16)]);
+      number = next_request();
+      configure(REG_COMPARE_INJECT, (32'(group) << 8) | 32'(random.below(256)));
+      for (int j = 0; j < 5; j++)
+        read(lines[random.below(16)]);
+      expect_fault(2'd3, 8'(1 << group), 8'hFF, 1, 1, $sformatf("comparator injection on group %0d", group));
+      wait_request(number);
+      wait_cycles(10);
+      foreach (fault_log[k])
+        if (fault_log[k].level == 3) begin
+          flagged = fault_log[k].raised - (response_cycles[number] + 2);
+          $display("comparator injection on group %0d: flagged %0d cycles after the checker's response", group, flagged);
+          if (flagged > worst)
+            worst = flagged;
+          if (flagged > 3 || flagged < 1)
+            fail($sformatf("mismatch flagged %0d cycles after the checker's response", flagged));
+        end
+      wait_idle();
+      check_faults($sformatf("comparator injection %0d", i));
+      wait_cycles(100);
+    end
+    $display("FIGURE mismatch_flag_cycles %0d", worst);
+
+    // a second injection before the report is taken does not re-arm
+    fault_hold = 1;
+    configure(REG_COMPARE_INJECT, 32'h0100);
+    wait_idle();
+    configure(REG_COMPARE_INJECT, 32'h0300);
+    wait_idle();
+    expect_fault(2'd3, 8'h02, 8'hFF, 1, 1, "first of two injections without a taken report");
+    fault_hold = 0;
+    check_faults("injection while the report waits");
+    configure(REG_COMPARE_INJECT, 32'h0207);
+    expect_fault(2'd3, 8'h04, 8'hFF, 1, 1, "injection after the report was taken");
+    wait_idle();
+    check_faults("injection after re-arm");
+
+    // a mismatch while corrected-error reports wait goes first
+    line = address(30, 91, 0);
+    inject_data(line, 1, 1, 1, 1, -1);
+    check_faults("mismatch over a waiting report, setup");
+    fault_hold = 1;
+    read(line);
+    wait_idle();
+    if (!(fault_valid === 1'b1 && fault_level === 2'd1))
+      fail("no level 1 report waiting at the held fault port");
+    configure(REG_COMPARE_INJECT, 32'h0305);
+    expect_fault(2'd3, 8'h08, 8'hFF, 1, 1, "injection over a waiting report");
+    wait_idle();
+    if (!(fault_valid === 1'b1 && fault_level === 2'd3))
+      fail("the waiting report was not raised to level 3");
+    fault_hold = 0;
+    wait_cycles(20);
+    if (fault_log.size() == 0 || fault_log[0].level != 3)
+      fail("the mismatch was not the first report taken");
+    check_faults("mismatch over a waiting report");
+  endtask
+
+  // One test for each finding of the design reviews.
+  task automatic test_directed();
+    logic [36:0] lines [$];
+    logic [36:0] line;
+    logic [36:0] victim_line;
+    logic [36:0] fresh;
+    logic [36:0] blocker;
+    longint number;
+    longint earlier;
+    longint when;
+    int entries;
+    int set;
+    int fillers;
+    string delays;
+
+    start();
+    l2_timing(8, 40);
+    entries = model.miss_entries;
+
+    // O1: the victim line read one cycle, then thirty cycles, after the miss that evicts it
+    for (int delay = 0; delay < 2; delay++)
+      for (int s = 0; s < 3; s++) begin
+        set = 10 * delay + s;
+        fill_ways(set, 100, 4);
+        victim_line = victim_address(set, s % 2);
+        fresh = address(set, 110, 0);
+        l2_held_lines[line_of(fresh)] = 1;
+        number = next_request();
+        read(fresh);
+        read(victim_line, delay ? cycle + 32 : 0);
+        wait_accepted(number + 1);
+        wait_cycles(delay ? 4 : 12);
+        l2_release(line_of(fresh), s % 2);
+        wait_idle();
+        if (accept_cycles[number + 1] - accept_cycles[number] != (delay ? 30 : 1))
+          fail($sformatf("victim-line read taken %0d cycles after the evicting miss",
+                         accept_cycles[number + 1] - accept_cycles[number]));
+      end
+
+    // O1: random reads over five lines a set
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < 5; t++)
+        lines.push_back(address(30 + s, 120 + t, 0));
+    for (int i = 0; i < 300; i++)
+      read(random.chance(50) ? lines[random.below(lines.size())] : other_half(lines[random.below(lines.size())]));
+    wait_idle();
+
+    // O3: one more cold miss than there are entries, back to back
+    for (int i = 0; i < entries + 1; i++)
+      read(address(i, 130, 0));
+    wait_idle();
+
+    // O3: five misses to one set, then the same five again
+    for (int t = 0; t < 5; t++)
+      read(address(45, 140 + t, t[0]));
+    wait_idle();
+    for (int t = 0; t < 5; t++)
+      read(address(45, 140 + t, t[0]));
+    wait_idle();
+
+    // O4: both halves of a cold line in consecutive cycles, and one request apart
+    for (int s = 0; s < 4; s++) begin
+      earlier = misses_total;
+      line = address(50 + s, 150, 0);
+      read(line);
+      if (s >= 2)
+        read(address(0, 130, 0));
+      read(other_half(line));
+      wait_idle();
+      if (misses_total != earlier + 1)
+        fail($sformatf("cold-line pair took %0d miss requests", misses_total - earlier));
+    end
+
+    // Second review, case 2: a lookup held at compare just after a tag write to its set.  A misses
+    // and evicts X, C reads X two requests behind A, and a queue held full by an earlier miss
+    // holds C.  The queue fill (A and B taking its last two entries, give or take one) and the
+    // cycle that frees it are swept so that some variant holds C for exactly one cycle.
+    lines.delete();
+    for (int i = 0; i < 8; i++)
+      lines.push_back(address(56 + i, 160, 0));
+    foreach (lines[i])
+      read(lines[i]);
+    for (int s = 0; s < 4; s++)
+      fill_ways(16 + s, 170, 4);
+    for (int variant = 0; variant < 24; variant++) begin
+      set = 16 + variant % 4;
+      victim_line = victim_address(set, 1);
+      blocker = address(48 + variant % 8, 190 + variant, 0);
+      fillers = 2 * entries - 4 + variant % 3;
+      l2_held_lines[line_of(blocker)] = 1;
+      earlier = misses_total;
+      read(blocker);
+      wait_misses(earlier + 1);
+      when = cycle + fillers + 12;
+      for (int i = 0; i < fillers; i++)
+        read(lines[i % 8]);
+      number = next_request();
+      read(address(set, 200 + variant, 0), when);
+      read(lines[variant % 8], when);
+      read(victim_line, when);
+      l2_release(line_of(blocker), 0, when - 4 + variant / 3);
+      wait_idle();
+      if (accept_cycles[number] < when)
+        fail("test error: the evicting miss went ahead of its cycle");
+      for (int m = model.misses.size() - 1; m >= 0; m--)
+        if (model.misses[m].line == line_of(victim_line)) begin
+          delays = {delays, $sformatf(" %0d", model.misses[m].first_valid - accept_cycles[number + 2])};
+          break;
+        end
+    end
+    $display("held lookups: miss request of C this many cycles after its transfer, by variant:%s", delays);
+    check_faults("design review cases");
+  endtask
+
+  // run selection and the end of the run
+  initial begin
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_addr = '0;
+    req_id = '0;
+    req_type = '0;
+    resp_ready = 1'b0;
+    miss_ready = 1'b0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    fill_id = '0;
+    fill_beat = 1'b0;
+    fault_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = 0;
+    failures = 0;
+    accepted_total = 0;
+    responded_total = 0;
+    model_base = 0;
+    resp_ready_percent = 100;
+    miss_ready_percent = 100;
+    fault_ready_percent = 100;
+    resp_hold = 0;
+    miss_hold = 0;
+    fault_hold = 0;
+    fill_presenting = 0;
+    generation = 0;
+    l2_round_low = 10;
+    l2_round_high = 40;
+    l2_round_fixed = 0;
+    l2_gap_percent = 0;
+    l2_stray_percent = 0;
+    l2_hold_all = 0;
+    l2_keep_across_reset = 0;
+    for (int i = 0; i < 32; i++) begin
+      id_beats_owed[i] = 0;
+      id_last_request[i] = -1;
+    end
+    miss_first_valid = -1;
+    misses_total = 0;
+    fills_total = 0;
+    fault_level3_first = -1;
+    fault_first = -1;
+    for (int i = 0; i < 4; i++)
+      reset_sampled[i] = 0;
+    reset_fall_cycle = -100;
+    reset_rise_cycle = -100;
+    waiting_first_ready = 0;
+    first_ready_cycle = -1;
+    stall_cycles = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    max_cycles = 60000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    model = new(seed * 7919 + 17);
+    model.verbose = verbose;
+    random = new(longint'(seed) * 1000003 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "miss_rate": test_miss_rate();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "ecc_data": test_ecc_data();
+      "ecc_tag": test_ecc_tag();
+      "lockstep": test_lockstep();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    check_faults("end of run", 10);
+    $display("model: %s", model.coverage());
+    $display("%0d requests, %0d responses, %0d miss requests, %0d fill beats", accepted_total, responded_total,
+             misses_total, fills_total);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0 && port_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures + port_errors);
+    $finish;
+  end
+
+endmodule
