@@ -11,7 +11,9 @@ written so that a testbench can be built from it without reading the RTL.
 
 All ports are synchronous to the rising edge of ``clk``. Every functional
 port is registered at the block edge: inputs go straight into flops and
-outputs come straight from flops.
+outputs come straight from flops. The ready inputs (``resp_ready``,
+``miss_ready``, ``fault_ready``) also steer the load of their own port's
+output register, as a registered valid/ready sender must.
 
 Ports
 -----
@@ -60,9 +62,9 @@ any cycle and may depend on nothing but the block's own state. The block
 never waits for its own ``valid`` to be accepted before raising ``ready``
 on another port.
 
-``req_ready`` comes from a flop. The intake has a two-entry skid buffer, so
-``req_ready`` falls one cycle after the block runs out of room, and a
-request offered in that cycle is still taken. At full rate the block takes
+``req_ready`` comes from a flop. The intake holds up to eight requests
+behind its port register, so ``req_ready`` falls one cycle after the block
+runs out of room, and a request offered in that cycle is still taken. At full rate the block takes
 one request per cycle.
 
 ``fill_ready`` is high in every cycle in which the block is out of reset,
@@ -159,7 +161,7 @@ values by every reset.
 ==== ====================== ======= =====================================================
 Num  Name                   Reset   Fields
 ==== ====================== ======= =====================================================
-0    scrub interval         256     [15:0] idle cycles between scrub reads; 0 stops the scrubber
+0    scrub interval         256     [15:0] free cycles per scrub read; 0 stops the scrubber
 1    fault mask             0       [0] masks level 1 reports, [1] masks level 2 reports
 2    data error injection   0       see below
 3    tag error injection    0       see below
@@ -207,8 +209,8 @@ a request: the allocation write at a miss, or the completion write when the
 second beat of a fill lands. Writes by the initialization and by the
 scrubber are not affected.
 
-A copy that is not selected ignores the injection, so an error can be put
-into one copy alone. A corrected error in one copy changes nothing at the
+A write whose copy-select bit is clear for a copy disarms that copy's mask,
+so an error can be put into one copy alone. A corrected error in one copy changes nothing at the
 data ports and is reported at level 1 with that copy named; it is not a
 lockstep mismatch. An uncorrectable error in one copy makes the copies
 return different data or take different misses, and is reported at level 2
@@ -279,20 +281,27 @@ Tags are protected by SEC-DED per way (25 tag bits and a valid bit, 6 check
 bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
 
 * A single-bit error in a tag is corrected before the compare, so the
-  lookup behaves as if there were no error. It is reported at level 1. The
-  scrubber rewrites the word when it reaches it.
+  lookup behaves as if there were no error. It is reported at level 1 by
+  every operation that reads its set, until the scrubber or another tag
+  write to the same register-file word rewrites it.
 * A double-bit error in a tag makes that way a miss; it is reported at
   level 2 and the way becomes the next victim of its set.
 * A single-bit error in data is corrected in the response and reported at
   level 1.
 * A double-bit error in data returns the word as read, is reported at
   level 2, and invalidates the line, so the next read of it misses and
-  refetches it.
-* The scrubber reads one word per idle cycle once every scrub interval,
-  walking every tag set and every bank row. It rewrites a word whose error
-  it corrected, unless a fill or tag write reached that word after the
-  scrub read, in which case the rewrite is dropped. It yields to fills and
-  reads, so it never delays a response.
+  refetches it. One invalidation can wait at a time; a second one raised
+  while it waits is dropped (the error is still reported), and that line
+  stays valid.
+* The scrubber reads one word once every scrub interval of free cycles of
+  its next target (an interval of 1 reads in every free cycle), walking
+  every tag set and then every bank row. A tag set is free when no other
+  tag operation takes the lookup pipeline; a bank row is free when no fill
+  writes that bank and no read goes to either bank. It rewrites a row in
+  which it found an error, unless a fill or tag write reached it after the
+  scrub read, in which case the rewrite is dropped. It never delays a
+  response. Note that with a request in every cycle the walk stops until
+  the traffic pauses.
 
 Fault reports
 -------------
@@ -310,7 +319,10 @@ Fault reports
 
 The copies send their error events to the fault reporter separately. Each
 copy queues up to four events, uncorrectable ones first, and counts an event
-that finds its queue full as lost. The reporter presents one report at a
+that finds its queue full as lost, whatever its level. One access raises at
+most one event, for its worst error, so the counters count events rather
+than bits. An event already presented by a copy leaves ahead of a newer,
+more severe event of the same copy. The reporter presents one report at a
 time: level 3 first, then level 2, then level 1, oldest first within a level,
 and the main copy's event before the checker's when both arrive in one cycle.
 ``fault_valid`` is low for at least one cycle between two reports of level
