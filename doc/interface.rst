@@ -130,7 +130,10 @@ The L2 answers each miss request with exactly two fill beats, ``fill_beat``
 0 (bytes 0 to 31 of the line) and 1 (bytes 32 to 63), each carrying the
 ``fill_id`` of the miss. The beats of one miss, and the beats of different
 misses, may arrive in any order and in any cycle after the miss request's
-transfer, with any gaps. The line becomes valid when both beats are written.
+transfer, with any gaps. A read waiting on a miss is answered as soon as
+the beat that holds its half of the line is written, which can be before
+the other beat arrives. The line becomes valid for later lookups when both
+beats are written.
 A miss entry is free for reuse only after both of its beats have arrived,
 so the L2 never sees an ID reused while it still owes beats for it.
 
