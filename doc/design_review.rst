@@ -1,0 +1,214 @@
+Tegmine-TL1 design review
+=========================
+
+The plan of Tegmine-TL1 was reviewed against the requirements before design
+work began. Concrete cases were worked through it in three classes, ordinary
+operation (O), limits, errors and mode changes (L), and budgets (B), and only
+faults shown by a failing case were kept. A second review of the revised
+plan found three more cases (R1 to R3). Every fix below is part of the
+Tegmine-TL1 specification or the Tegmine-TL1 interface, and is described as
+the RTL was built. Figures in the failing cases of the B rows are estimates
+from the ASAP7 Liberty files and the platform's RC values.
+
+The last column names the test or run that covers each finding. Bench runs
+are named by their test (bench run ``test=NAME``), and ``test=directed``
+holds the cases written for O1, O3, O4 and R2. In the bench check of the
+sign-off command on the RTL at ``MISS_ENTRIES`` = 22, all 11 bench runs
+passed, so every finding covered by a bench run has passed its test on the
+RTL. Runs that have not been made say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - O1
+     - A read of line B misses and picks way 2, which holds line A, as its
+       victim. If A stayed valid until B's fill, a read of A one cycle later
+       would hit way 2, wait behind B, and return B's bytes with clean ECC in
+       both copies.
+     - serious
+     - At allocation the victim's tag word is rewritten with the new tag and
+       the valid bit clear. The line becomes valid when the completion after
+       its last beat writes the tag.
+     - bench run ``test=directed`` (reads of the victim line 1 and 30 cycles
+       after the miss that evicts it, and random reads over five lines a
+       set), bench run ``test=random`` (five lines a set with back-pressure
+       everywhere)
+   * - O2, L1
+     - The macros power up with contents that differ between the copies. The
+       first scrub or lookup reports an error in one copy only, so a healthy
+       block reports a mismatch, and in four-state simulation the unknown
+       tags drive ``req_ready`` and ``miss_valid`` to X. Gated registers also
+       miss the reset.
+     - serious
+     - After reset each copy writes every tag set as invalid and every bank
+       row as a correctly coded zero word, 256 cycles with ``req_ready`` low.
+       Clock gate enables are forced high during reset.
+     - bench run ``test=reset`` (scrub interval 1 from the first cycle of
+       ``req_ready``, 600 idle cycles, then reads, with no fault report). The
+       four-state run from power-up with the macros at X and the gate-level
+       runs from random start states are not yet in the project's runs.
+   * - O3, L2
+     - Seventeen cold misses back to back. The seventeenth reads its tags,
+       waits at compare for a free miss entry and never sees the tag write
+       that would free one, so the block hangs. A lookup held 100 cycles
+       behind a full queue likewise acts on an old tag read and returns
+       another line's data.
+     - serious
+     - Nothing waits at compare. A lookup that cannot go on is replayed from
+       the index stage and reads its tags again, and so is every lookup that
+       a tag write to its set reached between its index and its compare (R2).
+       Room in the order queue is reserved at the index, so no lookup finds
+       the queue full. Miss entries are freed a fixed three cycles after
+       their completion tag write.
+     - bench run ``test=directed`` (one more cold miss than there are
+       entries, back to back, and five misses to one set, twice), bench run
+       ``test=backpressure`` (a victim hit behind a nearly full queue at
+       several fill levels), and the bench watchdog, which fails a run after
+       5,000 cycles without a response. The pipeline Murphi model has no
+       recorded result yet.
+   * - O4
+     - Reads of the two halves of one cold line in consecutive cycles. The
+       second read's miss match is registered before the first read
+       allocates, so it allocates a second way and sends a second miss
+       request, and the line then sits in two ways.
+     - serious
+     - An allocation always writes the victim's tag word in the same set. A
+       later lookup of that line that read its tags before the write is
+       therefore stale and is replayed, and its second read merges with the
+       new entry.
+     - bench run ``test=directed`` (both halves of a cold line in consecutive
+       cycles and one request apart, each expecting one miss request)
+   * - O5
+     - A miss entry lives about 70 cycles (the 64-cycle round trip and about
+       six more), so 16 entries give one line every 4.4 cycles, not every
+       four.
+     - minor
+     - No change of rule. The requirements accept 8 to 24 entries, and the
+       specification states the measured rate for the chosen setting (Miss
+       rate). The measured rate implies an entry lifetime of about 78 cycles.
+     - bench run ``test=miss_rate`` at a 64-cycle L2 printed ``FIGURE
+       miss_lines_per_cycle 0.2824`` at ``MISS_ENTRIES`` = 22, one line every
+       3.5 cycles
+   * - L3
+     - Reset in mid-traffic with every miss entry outstanding. The L2 holds
+       its beats across the reset, a miss just after the reset reuses ID 0,
+       and the old beats for ID 0 fill the new line with clean ECC.
+     - serious
+     - Fill beats are accepted and dropped during the 256-cycle
+       initialization, and the Tegmine-TL1 interface requires the L2 to
+       deliver or drop every beat of a miss requested before a reset within
+       that time.
+     - bench run ``test=reset`` (every entry outstanding, the L2 model
+       holding its beats across the reset and delivering them during the
+       initialization, then a miss in the first cycle of ``req_ready``)
+   * - L4
+     - An uncorrectable data error and an uncorrectable tag error raised in
+       the same cycle share one event output. One is lost without a count,
+       and a corrupt word reaches the texture unit unreported.
+     - serious
+     - Each copy has a four-entry event queue that sends uncorrectable events
+       first and counts lost events in its status. An event that finds the
+       queue full is lost and counted even when it is uncorrectable.
+     - bench run ``test=ecc_tag`` (the two errors lined up at eight offsets,
+       expecting two level 2 reports, or one and a lost count of one)
+   * - L5
+     - The comparator injection test leaves the mismatch flag set until
+       reset, so a real mismatch after the test is never reported.
+     - serious
+     - A write of the comparator injection register re-arms the flag once the
+       previous report has been accepted.
+     - bench run ``test=lockstep`` (an injection on every group but the miss
+       payload, 100 cycles apart without a reset, each flagged within 3
+       cycles) printed ``FIGURE mismatch_flag_cycles 2``
+   * - B1
+     - The tree builder does not balance gated branches on listed tap nets,
+       and the first plan gated more than 110 register groups. A gated port
+       register would also add the gate's delay, 21 to 32 ps, against the
+       port-register window.
+     - serious
+     - Only wide registers that load on an enable are gated, 20 gates a copy.
+       The tree builder traces the clock through the gates and balances every
+       gated branch with the free ones. Port registers stay on free branches.
+     - clock tree run and ``make check-clock`` on the routed database at
+       ``MISS_ENTRIES`` = 22, at SS and FF, recorded in the run record Clock
+       tree on the placed block (skew at the flops 65.3 ps at SS)
+   * - B2
+     - The far corners are about 295 um of wire from the clock pin. With RVT
+       clock buffers the insertion estimate is 384 ps, and with the
+       platform's default clock wire RC 404 ps, against the limit of 350 ps.
+     - serious
+     - Trunk on M6 and M7 at double width and spacing, LVT clock buffers, the
+       layers' own RC in the estimates, and one gate level at most. The
+       estimate is then 298 ps with derates, against a target of 300 ps.
+     - the same run (insertion at SS with derates 284.2 ps to the flops and
+       278.6 ps to the SRAM clock pins)
+   * - B3
+     - The north row band is 98 - 84 - 2 = 12 um, not 14 um, and it falls
+       below 10 um if the synthesized area comes in 14% under the estimate.
+     - minor
+     - The band is specified as the core height less 86 um. The floorplan
+       script stops below 10 um, and the response registers must then move
+       into the control channel.
+     - the floorplan script, which printed a band of 15.52 um in the first
+       placement run, and ``make check-floorplan``, which holds it in CI
+   * - B4
+     - ``MISS_ENTRIES``, chosen to reach the planned cell count, moves only
+       about 180 cells a copy a step, and 8 entries would halve the miss
+       rate.
+     - minor
+     - No change of rule. The requirements accept 8 to 24, so the setting
+       nearest the planned size stands, and its miss rate is stated (O5).
+       Synthesis showed that a step moves about 490 cells a copy, and the
+       setting is 22.
+     - synthesis cell counts at 16 and at 19 to 23 on the current RTL, given
+       in the specification under Size
+   * - R1
+     - A corrected bit error in one copy's SRAM. With ECC events compared,
+       the copies' event outputs differ and a healthy block reports a
+       lockstep mismatch. The error counters of a later status read differ in
+       the same way.
+     - serious
+     - ECC events are not compared, and each copy sends its own to the fault
+       reporter. The status fields derived from them are masked while
+       ``resp_status`` marks a status response. The injection registers
+       select the copy (bit 28 main, bit 29 checker). Scrub rewrites, which
+       happen in one copy only, cause no replay.
+     - bench run ``test=ecc_data`` (a corrected data error in the main copy,
+       in the checker copy and in both, with a status read) and bench run
+       ``test=ecc_tag`` (a corrected tag error in each copy), each expecting
+       level 1 reports naming the copy and no level 3
+   * - R2
+     - A lookup held at compare for one cycle. Its tag read is then older
+       than the two-cycle write check covers, so it misses the victim rewrite
+       of an allocation in its set and hits the evicted line.
+     - serious
+     - A lookup is stale when a tag write to its set, made or already
+       decided, is pending in any cycle from its index through its compare. A
+       stale lookup is replayed with every younger request behind it, in
+       order. Nothing is held at compare.
+     - bench run ``test=directed`` (a read of a line that a miss two requests
+       ahead evicts, behind an order queue held full, with the release swept
+       over 24 variants). The pipeline Murphi model has no recorded result
+       yet.
+   * - R3
+     - The fallback that compares raw tags while the syndrome is computed
+       turns a single-bit error on the hit way into a miss with an extra miss
+       request. With the flip in one copy the copies part, and a corrected
+       error is reported as a mismatch.
+     - serious
+     - No fallback. A separate stage corrects all four ways before the
+       compare, the stale rule covers that cycle too, and the hit latency
+       becomes 7 cycles.
+     - bench run ``test=ecc_tag`` (a hit on a way with one flipped bit in
+       each copy, expecting the hit, no miss request, level 1 and no
+       mismatch) and bench run ``test=latency``, which printed ``FIGURE
+       hit_latency_cycles 7``
+
+Counterexamples of the Murphi models get rows here, each with the bench test
+that covers it. No model result has been recorded yet.

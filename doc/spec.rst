@@ -1,0 +1,939 @@
+Tegmine-TL1 specification
+=========================
+
+Tegmine-TL1 is the texture L1 cache of the GPU. It is a read-only 16 KB
+cache of 64 sets and 4 ways with 64-byte lines, and it answers one read per
+cycle with 32 bytes, in request order. For ASIL-D the block holds two
+identical copies of the cache, main and checker, in delayed lockstep. The
+checker sees every input two cycles late, and a comparator holds its outputs
+against the main copy's outputs, delayed by the same two cycles. The block
+is implemented flat in ASAP7 at 1.0 GHz. Synthesis gives it 52,752 cells,
+the 16 SRAM macros included.
+
+What is seen at the ports and registers is specified in the Tegmine-TL1
+interface and is not repeated here. This document describes how the block
+is built and derives its main sizes and margins. A measured figure names the
+run it comes from. Figures called estimates come from the ASAP7 Liberty
+files and the platform's RC values, and every figure that rests on the
+typical-only SRAM models is an estimate too.
+
+============================ ==========================================================
+Item                         Name
+============================ ==========================================================
+Top module and level         ``tegmine_tl1``, one flat level
+Copies                       ``u_main`` and ``u_checker``, module ``tl1_copy``, pin ``is_checker`` tied 0 and 1
+Lockstep logic               ``u_lockstep`` (delay stages, comparator, comparator injection),
+                             ``u_safety`` (fault reporter), ``u_reset`` (reset synchronizer)
+Wrappers                     ``tl1_sram_256x128``, ``tl1_sram_256x32``, ``tl1_rf_64x64``,
+                             ``tl1_clock_gate``, ``tl1_sync``
+Clock and modes              ``clk``, in modes ``func`` (1.0 ns) and ``scan_shift`` (10.0 ns)
+Parameter                    ``MISS_ENTRIES`` = 22 (allowed 8 to 24), with
+                             ``QUEUE_DEPTH`` = 2 * ``MISS_ENTRIES``
+============================ ==========================================================
+
+Operation
+---------
+
+The texture address and filter unit on the north edge sends reads,
+configuration writes and status reads, and each request gets one response
+in request order. A read that hits is answered seven cycles after its
+request transfer. A read that misses allocates a miss entry and sends a miss
+request to the L2 fabric stop on the south edge. The L2 returns the line as
+two 32-byte fill beats, in any order and in any cycle, and the read is
+answered once its half of the line is written. Reads behind a miss wait in
+an order queue, which is how hits behind misses still return in request
+order. Corrected and uncorrectable errors and lockstep mismatches are
+reported to the safety island on the east edge.
+
+One copy
+--------
+
+==================== ====================================================================
+Unit                 Contents
+==================== ====================================================================
+``tl1_intake``       port register, request window of eight requests, type decode,
+                     configuration and status registers, error event queue
+``tl1_tag_lookup``   two ``tl1_rf_64x64``, the tag pipeline used by requests,
+                     completions, invalidations and tag scrubs, SEC-DED correction of all
+                     four ways, 4-way compare, victim choice, pseudo-LRU state (3 bits a
+                     set, in flops)
+``tl1_miss_tracker`` ``MISS_ENTRIES`` entries of line address, way, beat mask and state,
+                     line match, miss request FIFO
+``tl1_order_queue``  ``QUEUE_DEPTH`` entries of set, way, bank, ID, type and the miss
+                     entry waited on, in request order, and the ways that they pin
+``tl1_data_bank``    two per copy, each two ``tl1_sram_256x128`` for data and one
+                     ``tl1_sram_256x32`` for check bits, gated read register, bank
+                     arbiter (fill, then read, then scrub)
+``tl1_fill``         fill port register, (72,64) SEC-DED encode, write of beat b into
+                     bank b
+``tl1_scrubber``     initialization after reset, and the walk over every tag set and
+                     bank row
+``tl1_response``     the one (72,64) corrector of both banks, response FIFO whose head
+                     drives the port, credits to the read issue
+==================== ====================================================================
+
+A line's two 32-byte halves sit in the same row of bank 0 and bank 1, so
+address bit 5 selects the bank and fill beat b writes bank b. A bank row is
+addressed by ``{set, way}`` (8 bits) and holds 256 data bits in the two
+256x128 macros and 32 check bits in the 256x32 macro, which makes four
+(72,64) words. Each 64x64 tag macro holds two ways of a set in one row (ways
+0 and 1 in the first, ways 2 and 3 in the second). A way is a 32-bit
+codeword of 25 tag bits, a valid bit and 6 check bits.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Edges are counted from the request transfer at edge 0. The table gives what
+each edge registers, after the work of the cycle before it.
+
+==== ============ ===========================================================================
+Edge Stage        Work
+==== ============ ===========================================================================
+0    accept       request loaded into the port register, with no logic in front of it
+1    index        set captured by both tag register files, from the port register, or from
+                  the request window when older requests wait there
+2    tag read     both 64-bit tag words registered as read
+3    tag correct  all four ways corrected and registered with their error flags, together
+                  with the miss tracker's line match and the set's pinned ways
+4    compare      hit, merge, victim, allocation and replay decided, and a bypassing hit's
+                  bank address captured by its bank macros. The tag write, queue entry,
+                  miss entry, pseudo-LRU bits and miss port register are loaded.
+5    data read    288 macro output bits in the bank's gated read register. The tag write
+                  of edge 4 lands in the register file.
+6    correct      four (72,64) corrections in the common corrector, and the response port
+                  register (the head of the response FIFO) loaded
+==== ============ ===========================================================================
+
+For a read that transfers at edge n, ``resp_valid`` is first sampled high
+at edge n + 7. The hit latency is exactly the specification's limit of 7
+cycles, with nothing in reserve.
+
+The plan had a separate issue stage between compare and data read. That put
+the response register at edge 7, where a testbench sees it at edge n + 8.
+We folded the issue into compare. A hit that may bypass the queue drives its
+bank address (``{set, way}`` of the hit way) straight from the compare
+logic, and the queue head's reads are issued from the same cycle's logic. No
+other register can go, because the port register comes first, macro outputs
+are registered before any logic, and tag correction needs a stage of its
+own. A read issued in the cycle that ends at edge c + 1 is in the response
+port register at edge c + 3.
+
+Macro outputs are registered before any logic, because the fakeram models
+drive X in a cycle without a read, and because the 218 ps read delay
+(240 ps with the 10% derate of a typical-only view) would otherwise be
+spent twice in one cycle.
+
+A request bypasses the queue only when the queue is empty, the response
+FIFO has a credit and no fill writes the request's bank in that cycle.
+Requests other than reads bypass without a bank read. Any other request is
+queued, and the queue head is issued when its half line is in the bank, the
+response FIFO has a credit and no fill takes its bank.
+
+The read issue is held to the credits of the response FIFO. Reads in the two
+stages after the issue and the entries in the FIFO are at most four. At full
+rate three are in use (the port register and two reads in flight), which
+sustains one response a cycle. With ``resp_ready`` low, at most four
+responses are committed. The queue then fills, then the request window, and
+then ``req_ready`` falls. A stalled response never holds data in a macro.
+
+Other timings follow from the same registers. A cold miss allocates at
+edge 4. When no older miss request waits, the miss port register is loaded
+at the same edge and the miss can transfer at edge 5. A fill beat
+that transfers at edge f is written into its bank at edge f + 1. A queue
+head waiting for that beat can issue in the next cycle, and its response is
+loaded at edge f + 4. The line becomes valid through a completion, whose tag
+write lands at edge f + 6 at the earliest after a last beat at edge f.
+
+Tag pipeline
+------------
+
+Everything that reads or writes a tag set passes one pipeline of index, tag
+read, tag correct and compare. That covers requests, completions (the valid
+write after both beats of a line), invalidations (after an uncorrectable
+data read) and tag scrubs. The index slot goes to a completion first, then
+to a waiting invalidation, then to a request, and last to a scrub. A
+completion is therefore always taken at once.
+
+Tag words are written only by the operation at compare, and by the
+initialization. Two ways share a 64-bit word, so every tag write is a
+read-modify-write. It writes the new codeword of its own way and the
+corrected codeword of the other way, or that way's raw word if it is
+uncorrectable.
+
+Hits, misses and victims
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A way hits when it is valid, has no uncorrectable tag error and holds the
+request's tag. If several ways hit, the lowest is taken.
+
+A read that hits no way and no waiting miss entry allocates. It takes the
+lowest-numbered free miss entry, chooses a victim, and writes the victim's
+tag word with the new tag and the valid bit clear. No later lookup can then
+hit the old line while the fill overwrites its rows. The completion write
+sets the valid bit.
+
+A read whose line matches a waiting miss entry merges with it and sends no
+miss request. Its queue entry waits for beat ``bank`` of that entry, unless
+that beat has been written already or is written at the same edge. Every
+bank write clears the wait of the queue entries that match it. No queue
+entry therefore depends on a miss entry once the entry is reused. A merge whose
+half is already in the bank is queued ready and does not bypass.
+
+A way is pinned for a lookup when, in its compare cycle, the queue holds a
+read of that set and way, or a miss entry for it is not free (filling,
+waiting for its completion, or retiring). A queue entry pushed at the edge
+that starts the compare cycle counts, and a head that issued at that edge
+does not. The victim is chosen as follows:
+
+1. among the unpinned ways, the lowest-numbered way that is invalid or has
+   an uncorrectable tag,
+2. otherwise the pseudo-LRU way, if it is unpinned,
+3. otherwise the lowest-numbered unpinned way.
+
+If all four ways are pinned, the lookup is replayed.
+
+The pseudo-LRU state is a tree of 3 bits a set, cleared by reset. With bit 0
+at 0 the victim comes from ways 0 and 1, and bit 1 at 0 then selects way 0.
+With bit 0 at 1 it comes from ways 2 and 3, and bit 2 at 0 selects way 2. A
+hit or an allocation of way w sets the bits on w's path to point away from
+w. Merges, requests other than reads and internal operations leave the state
+as it is.
+
+Replay
+~~~~~~
+
+The tag register files write at an edge, and a read of the same row at that
+edge returns the old word. A lookup decides at compare, three cycles after
+its index, and by then its tag read can be stale. An operation is therefore
+stale if a tag write to its set is pending in any cycle from its index cycle
+through its compare cycle. This covers a write that lands at its read edge,
+and every write after it, including writes that are decided but not yet
+made.
+
+A stale request is replayed. It and every request behind it in the pipeline
+are discarded and issued again in order from the request window, ahead of
+new requests. The order queue is still filled in request order. Internal
+operations behind it carry on. A stale completion or invalidation is offered
+again by its source. A stale scrub is dropped, and the walk moves on.
+
+Nothing waits at compare, and every hold is a replay. A read is replayed
+when it is stale, or when it misses, merges with nothing, and either no miss
+entry is free or all four ways of its set are pinned. A status read is
+replayed when the status snapshot FIFO is full. Configuration writes and
+reserved requests are never replayed. A read that waits for a free entry or
+an unpinned way re-reads its set about every four cycles.
+
+Room in the order queue is reserved at the index slot. A request enters the
+pipeline only if the queue has room for it and for every request ahead of it
+in the pipeline. No request can then find the queue full at compare.
+
+The miss tracker's line match is taken in the tag correct stage and does
+not see an allocation made in the one or two compare cycles just before. Such
+an allocation always writes the victim's tag word in the same set, however,
+so every later lookup of that line in the pipeline is stale and replays. Its
+second read sees the new entry and merges. For example, reads of both halves
+of a cold line in consecutive cycles give one miss request, because the
+second read is replayed once and then merges.
+
+Scrub rewrites do not count as tag writes for this rule. A scrub rewrite
+stores the corrected form of the word that is already in the macro, which
+every lookup already sees after its correction stage, and it happens only in
+the copy that found the error. Counting it would replay a lookup in that
+copy alone and part the copies over a corrected error.
+
+Miss tracker
+~~~~~~~~~~~~
+
+Each miss entry (IDs 0 to ``MISS_ENTRIES`` - 1) is free, filling, done (both
+beats written, completion pending) or retiring. Miss requests leave through
+a FIFO of ``MISS_ENTRIES`` places in allocation order, which is request
+order. The miss port register is loaded straight from an allocation when the
+FIFO is empty.
+
+Fill beats are registered at the port and written in the next cycle into
+bank ``fill_beat`` at the row ``{set, way}`` of their entry, ahead of any
+read or scrub of that bank. A read of the same bank in that cycle goes one
+cycle later and keeps its place in order. A beat is written only if its ID
+names an entry that is filling and has not yet written that beat. Every
+other beat is accepted and dropped. That covers an ID of ``MISS_ENTRIES`` or
+more, a free, done or retiring entry, a second copy of a beat, and every beat
+during the initialization.
+
+When both beats are written, the entry offers a completion to the tag
+pipeline in the next cycle. The completion acts at compare four edges later,
+and its tag write lands one edge after that. The entry then retires, and it
+can be allocated again at the edge three cycles after that write lands.
+
+Miss rate
+~~~~~~~~~
+
+The miss rate run of the testbench (``test=miss_rate``) sends random misses
+to an L2 model that returns the later beat of each line exactly 64 cycles
+after the miss request and the other beat at some cycle before it. In the
+sign-off bench check on the RTL at ``MISS_ENTRIES`` = 22 it printed
+``FIGURE miss_lines_per_cycle 0.2824``, which is one line every 3.5 cycles.
+That meets the requirements' one line every four cycles at a 64-cycle round
+trip.
+
+With every entry busy, that rate means each entry is held for about 78
+cycles. The RTL's own timing gives at least 74. That is one cycle from the
+allocation to the miss transfer, 64 to the last beat, six until the
+completion's tag write lands and three of retirement. The remaining four
+cycles or so have not been broken down. We expect most of them to come from
+the replays of a read that waits for an entry, since it re-reads its set
+only about every four cycles. The plan allowed about six cycles beyond the
+round trip, but the completion alone takes six, because it passes the tag
+pipeline as a read-modify-write.
+
+================ ================ ================ ==========
+``MISS_ENTRIES`` Lines per cycle  Cycles per line  Source
+================ ================ ================ ==========
+16               0.205            4.9              estimate
+19               0.244            4.1              estimate
+20               0.256            3.9              estimate
+21               0.269            3.7              estimate
+22               0.2824           3.5              measured
+24               0.308            3.3              estimate
+================ ================ ================ ==========
+
+The estimates divide the setting by the 78-cycle entry lifetime. At least
+20 entries are needed for one line every four cycles, not the 16 that the
+requirements expected.
+
+Tables and queues
+~~~~~~~~~~~~~~~~~
+
+========================= ===================================================================
+Table                     Size
+========================= ===================================================================
+request window            8 requests behind the port register
+tag pipeline              3 operation registers, raw (128 bits) and corrected (4 x 34 bits)
+                          tag registers, 1 pending tag write
+invalidations             1 waiting
+pseudo-LRU                64 x 3 flops
+miss tracker              ``MISS_ENTRIES`` entries, a miss request FIFO of ``MISS_ENTRIES``
+                          places, the miss port register
+order queue               ``QUEUE_DEPTH`` = 2 x ``MISS_ENTRIES`` entries
+response                  2 stages in flight, FIFO of 4 (the port register and 3 gated
+                          entries), 4 credits counted from issue to transfer
+status snapshot FIFO      2 entries (interval, mask, reserved count)
+event queue               4 (the port register and 3 waiting)
+clock gates               20 a copy, 4 on each bank read register (one a 72-bit word) and 4
+                          on each response FIFO entry (one a 64-bit word)
+========================= ===================================================================
+
+Outside the initialization, ``req_ready`` is loaded high when the window
+has room for the requests it holds, the one in the port register, one that
+may transfer at this edge and one that may transfer at the next. A request
+offered while ``req_ready`` shows high is therefore always taken.
+
+Every input of a copy goes straight into a flop, and every output comes from
+a flop. ``req_valid`` and ``fill_valid`` have no reset and are qualified by
+the ready flop beside each, which is reset. ``resp_ready``, ``miss_ready``
+and ``event_ready`` feed the load logic of their own port register (and the
+response credit count) directly, because the handshake needs it. The payload
+outputs (``resp_data``, ``resp_id``, ``miss_addr``, ``miss_id``,
+``event_level`` and ``event_syndrome``) are not reset. Their valid bits,
+``req_ready``, ``fill_ready``, ``resp_status`` and ``resp_cmp_inject`` are.
+
+Errors and scrubbing
+--------------------
+
+The tag correct stage corrects all four ways of each lookup before the
+compare. A single-bit tag error therefore changes nothing in the lookup and
+is reported at level 1. A way with an uncorrectable tag error never hits and
+counts as invalid in the victim choice, which makes it the first victim of
+its set. It is reported at level 2.
+
+Raw tags are never compared in parallel with the syndrome. Such a fallback
+turns a correctable error on the hit way into a miss, which sends an extra
+miss request and, when the flip is in one copy only, parts the copies. The
+separate correction stage costs the seventh cycle of latency.
+
+The correct stage corrects all four words of a read. A single-bit data error
+is corrected in the response and reported at level 1. A double-bit data
+error returns the word as read and is reported at level 2. An invalidation
+then clears the valid bit of that set and way if it is set. If a miss entry
+is still filling that way, the invalidation marks the entry instead, and its
+completion writes the line invalid. The next read of the line misses and
+refetches it.
+
+Events
+~~~~~~
+
+Each access raises at most one event, for its most severe error. An
+uncorrectable error goes before a corrected one, and then the lowest word or
+way goes first. In one cycle a copy can raise two events, one from a data
+read (a request or a scrub, from the common corrector) and one from a tag
+operation at compare. They are registered and queued uncorrectable first,
+then data before tag.
+
+The event queue holds the event port register and three waiting events. The
+event presented next is the oldest waiting uncorrectable one, or else the
+oldest. An event that finds the three waiting places full is lost and
+counted as lost, whether it is corrected or uncorrectable. Events pass the
+copy's fault mask before they are queued. A masked event is counted in the
+error counters, but it is neither queued nor counted as lost. The counters
+count events, one an access, and stop at their largest value. Each copy
+sends its events (level and syndrome, with syndrome bit 7 taken from its
+``is_checker`` pin) to the fault reporter on a valid/ready stream of its own.
+
+A tag error is reported by every operation that reads its set and acts, that
+is, reads that leave compare, completions, invalidations and scrubs that are
+not dropped. It is reported again by each such operation until the word is
+rewritten, by the scrubber or by any tag write to the same 64-bit word,
+which writes back the corrected codeword of the other way. A data error is
+reported on every read of its row, by requests and by the scrubber.
+
+Scrubber
+~~~~~~~~
+
+The scrubber walks 576 positions and then wraps. They are the 64 tag sets,
+then the bank rows in the order row 0 bank 0, row 0 bank 1, row 1 bank 0,
+and so on up to row 255 bank 1. The scrubber counts the cycles in which its
+next target was free, one cycle late. When the count reaches the scrub
+interval less one, it reads the target in the next cycle in which the target
+is free. An interval of 1 reads in every free cycle, and 0 stops the
+scrubber. A tag target is free when no other operation takes the index slot.
+A bank target is free when no fill writes that bank and no read is issued to
+either bank, because both banks share one corrector. At the reset interval
+of 256 in an idle block, one walk takes 576 x 256 = 147,456 cycles, about
+147 us.
+
+A tag scrub is an operation in the tag pipeline. If it is not stale, it
+rewrites each 64-bit word that had a corrected way. If it is stale, it is
+dropped. The walk moves on in both cases.
+
+A bank scrub that starts in cycle r reads its row at edge r + 1, and the
+common corrector holds the row in cycle r + 2. The row is rewritten at
+edge r + 3 when any of its words had a non-zero syndrome. A row whose only
+errors are uncorrectable is written back as read, which changes nothing. The
+rewrite is dropped if a fill wrote that row at edge r + 2. If a fill or a
+read takes the bank in the rewrite cycle, the walk does not advance and the
+row is read again later.
+
+The scrubber takes only free slots and cycles and never delays a request or
+a fill.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The RTL as built has these weaknesses.
+
+* The scrubber halts under a request in every cycle. A tag target never gets
+  the index slot, and because the walk goes strictly in order, the whole
+  walk waits until the traffic pauses.
+* A tag error that stays in the macro is reported on every lookup of its
+  set until the word is rewritten, and every report is counted. One flipped
+  tag bit can give many level 1 reports before the scrubber reaches it.
+* An uncorrectable event that finds the event queue full is lost and
+  counted, like a corrected one. A waiting corrected event is not displaced
+  for it.
+* One access raises at most one event. A second error found by the same
+  read or tag operation is neither reported nor counted.
+* An event already in a copy's event port register is held there until it is
+  taken. A corrected event presented there therefore leaves ahead of a newer
+  uncorrectable event of the same copy.
+* Only one invalidation can wait. A second uncorrectable data read in that
+  time is reported, but its line stays valid until a later read finds the
+  error again with no invalidation waiting.
+
+Configuration and status
+------------------------
+
+Configuration writes act at their compare edge, in request order. The
+lookup of every later request sees the new value.
+
+An error injection write arms its register only when bit 31 is set and the
+copy's own select bit is set (bit 28 in the main copy, bit 29 in the
+checker, chosen by the ``is_checker`` pin). Any other write to the register
+disarms it in that copy. An armed data injection is used by the next fill
+beat written into a bank, which is the first of a line's two beats to
+arrive. Dropped beats do not use it. An armed tag injection is used by the
+next allocation or completion write, and never by an initialization, scrub
+or invalidation write. A configuration write in the same cycle as a use
+arms the register again. Bit numbers above 71 (data) or 31 (tag) flip
+nothing.
+
+A status read takes the compared fields (scrub interval, fault mask,
+``MISS_ENTRIES`` and the reserved count) into the status snapshot FIFO at
+its compare edge, and the error counters when its response is formed in the
+correct stage. Reserved requests are counted at compare. A copy marks the
+response to a status read with ``resp_status`` and the response to a write
+of register 4 with ``resp_cmp_inject``.
+
+Lockstep, reset and safety
+--------------------------
+
+In all, 615 bits cross between the copies. They are the 311 input bits of the
+request, ``resp_ready``, ``miss_ready`` and fill ports, and the 304 compared
+outputs of the main copy (``req_ready``, the response with ``resp_status``
+and ``resp_cmp_inject``, the miss request and ``fill_ready``). Each bit
+crosses in two flop stages in the lockstep band, the first on the main side
+and the second on the checker side, 1,230 flops in all. The data flops have
+no reset, so the streams stay aligned through a reset in mid-traffic. The
+valid bits and the comparator enable are reset.
+
+The comparator XORs the checker's outputs with the delayed main outputs and
+registers the OR of each group, with the groups of the level 3 syndrome
+(Tegmine-TL1 interface, Fault reports). Ready and valid bits are compared in
+every cycle, payloads only while the delayed main valid is high. The fault
+reporter drives ``fault_valid`` with level 3 from a flop one cycle later.
+That is two cycles after the checker's output, within the specification's
+limit of three. Comparison starts once both copies have been out of reset
+for two cycles. The first mismatch is held and reported once.
+
+ECC events are not compared. A corrected bit error in one copy's SRAM is not
+a lockstep fault, and comparing events would report it as one. The status
+fields derived from events (``resp_data[255:128]`` of a status read) are
+left out of the comparison for the same reason. The comparator masks
+``resp_data[255:128]`` while the delayed main ``resp_status`` is high. The
+error injection registers carry a copy select (bit 28 main, bit 29
+checker), so the testbench can put an error into each copy alone.
+
+The comparator takes the checker's ``resp_cmp_inject`` to invert the
+selected bit of the checker's outputs in that cycle. The same write re-arms
+the mismatch flag once the previous report has been accepted, so the test
+can be repeated without a reset.
+
+The fault reporter takes the two event streams and the comparator's
+mismatch. It presents one report at a time and raises a pending report to
+level 3 when a mismatch arrives, as the Tegmine-TL1 interface describes
+under Fault reports.
+
+``rst_n`` passes the two-flop synchronizer in ``u_reset``. The main copy
+takes the synchronized reset, and the checker takes it two cycles later,
+like every other input. The main copy therefore enters and leaves reset two
+cycles after ``rst_n`` is sampled low or high. Inside the copies the reset is
+synchronous and active high, because the ASAP7 scan flops have no
+asynchronous reset. There is one clock domain, so a reset always resets the
+whole block. No port takes a transfer while the logic behind it is in
+reset.
+
+Initialization
+~~~~~~~~~~~~~~
+
+The macros power up with contents that differ between the copies, and a
+scrub or lookup of such a word would report an error in one copy only. After
+reset each copy therefore writes every tag set as invalid and every bank row
+as a correctly coded zero word.
+
+Let E be the first edge at which a copy samples its reset low. Row k is
+written at edge E + k, for k from 0 to 255, in both banks with zero data and
+zero check bits. For k below 64, tag set k is written in both register files
+with the all-zero codeword (tag 0, valid 0, check bits 0). ``req_ready`` is
+loaded high at edge E + 256, and the first request can transfer at
+edge E + 257. ``fill_ready`` is loaded high at edge E and stays high, and
+beats are dropped because no entry is filling. While the reset is held,
+row 0 is written in every cycle, which is harmless. Clock gate enables are
+forced high during reset so that the gated registers see it.
+
+For the main copy, E is two edges after the edge n at which ``rst_n`` is
+first sampled high. The block's ``req_ready`` is therefore loaded high at
+edge n + 258.
+
+Clocks, scan and test
+---------------------
+
+There is one clock, ``clk``, at 1.0 GHz in ``func`` and 10 ns in
+``scan_shift``. Case analysis holds ``scan_en`` at 0 in ``func`` and at 1 in
+``scan_shift``.
+
+The clock enters at the middle of the north edge, above the lockstep band,
+where the root of the tree sits. Three subtrees (main, band, checker) are
+balanced from there. The trunk runs on M6 and M7 with a double-width,
+double-spacing rule. Clock buffers are LVT, and no path has more than one
+clock gate. The estimate below takes the wire RC of the trunk layers (M6
+11.9 ohm/um at single width and about 0.2 fF/um, M5 19.3 ohm/um and
+0.17 fF/um) rather than the platform's default for clock wires
+(51 ohm/um). The far corners are about 295 um of wire from the clock pin.
+
+Insertion delay, estimate at SS with LVT buffers, for a tree of three
+regions with twelve branches each, ten leaves a branch and thirty flops a
+leaf (10,800 sinks for about 9,000 flops):
+
+============================ =========================================== ====== ======
+Level                        Cell and load                               Cell   Wire
+============================ =========================================== ====== ======
+root, at the clock pin       BUFx16f, three region heads, 151 um, 77 fF  53     16
+region head                  BUFx24, twelve branches, 92 fF              70     9
+branch                       BUFx8, ten leaves, 31 fF                    65     5
+leaf                         BUFx4, thirty flops, 18 fF                  65     1
+total                                                                    253    31
+============================ =========================================== ====== ======
+
+That gives 284 ps, or 298 ps with the 5% late derate. The tree builder gets
+300 ps as its target, 50 ps inside the specification's 350 ps limit. The
+same tree with RVT buffers reaches 384 ps, and with the platform's clock
+wire RC 404 ps. Both would miss the limit. Synthesis gave 12,707 flops at
+``MISS_ENTRIES`` = 22, about 40% more than this estimate assumed.
+
+A clock gate stands at the branch level in place of the BUFx8 and drives the
+leaves of its own register group. An ICGx4 there takes 70 ps against the
+buffer's 65 ps. An ICGx1 driving a full leaf would take about 120 ps, so the
+wrapper's cell is sized up by repair or drives a leaf buffer. Only wide
+registers that load on an enable are gated, which gives 20 gates a copy (see
+Tables and queues). The fill port register is not gated. Each gated branch
+has to be balanced against the free ones.
+
+Skew at flops is limited to 80 ps and is budgeted as follows.
+
+===================================================================== ===========
+Contribution                                                          Budget (ps)
+===================================================================== ===========
+region heads matched at the root                                      20
+leaf arrivals within a region                                         25
+gated against free branches                                           15
+OCV below the common point of two paths (5% of about 150 ps on each)  15
+total                                                                 75
+===================================================================== ===========
+
+Sign-off holds every register on a port path within 5% of the period or
+30 ps of the mean clock arrival, and we design to the tighter 30 ps. The
+port registers therefore have a window 60 ps wide, narrower than the skew
+limit. They include the first flop of each input, the last flop of each
+output and the first delay stage. They stay on free branches and hang on
+leaves of equal depth. The south port registers sit about 100 um further
+from the root than the north ones, which costs about 6 ps of trunk wire.
+
+SRAM clock pins hang on leaf buffers of their own, higher in the tree than
+the flop leaves, so that they arrive 50 ps ahead of the flops at SS (about
+30 ps at FF, where the buffers run 0.6 times as long). The macro inputs
+need 50 ps of hold at all corners. With the offset, an input launched by
+an SDFH flop at FF needs 37 ps of data delay (50 ps hold, 8 ps uncertainty,
+9 ps of OCV, less the 30 ps offset) against the flop's 31 ps clock to
+output, which is at most one HB1xp67 (about 20 ps). The offset costs the
+flop-to-macro paths 50 ps of setup time and gives the same to the
+macro-to-flop paths (see Timing budgets). The tree builder must not put the
+macros on a separate macro tree.
+
+The tree as built departs from this plan in two ways. The tree builder
+traces ``clk`` through the clock gates rather than taking a list of gated
+nets, and each SRAM clock pin gets a chain of one to four buffers from the
+trunk, with an offset that follows that macro's own paths. The run record
+Clock tree on the placed block gives the reasons and the measured figures.
+
+At most about 2,900 hold buffers are expected. This is one for each of the
+1,584 macro inputs, two for each of about 330 input port bits, and one for
+each of the 615 paths that cross between the band and a copy region. That
+is about 170 um2, about 2% of the cell area, against the specification's
+limit of 10%.
+
+Every flop is a scan flop (ASAP7 ``SDFH``, which has only an inverting
+output, so chains invert). Synthesis leaves plain ``DFFHQN`` flops, and the
+floorplan stage swaps each for the ``SDFH`` of the same drive and threshold.
+Sixteen chains are stitched by location after the first global placement,
+seven in each copy and two in the band, and each stays inside one region.
+At ``MISS_ENTRIES`` = 22, with about 1,300 of the 12,707 flops in the band,
+that is about 800 flops a chain in the copies and 650 in the band
+(estimate). Clock gates take their test enable from ``scan_en``. Shift runs
+at 10 ns with the ports at 40% of the period, which leaves several
+nanoseconds for setup. Shift hold between neighbouring flops is repaired and
+checked like functional hold.
+
+Timing budgets
+--------------
+
+Budgets are taken at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on
+the typical-only macros, and 30 ps of setup uncertainty. The cell figures
+below are read from the ASAP7 Liberty files at SS, at a 40 ps clock slew and
+a 60 ps data slew. A gate's delay is for a fanout of four (four inputs of
+the same gate and 1 fF of wire), at its own output slew, averaged over its
+arcs.
+
+============================================== ============ ============
+Figure (ps)                                    LVT          RVT
+============================================== ============ ============
+DFFHQNx1 clock to QN, 3 fF / setup             77 / 13      103 / 21
+SDFHx1 clock to QN, 3 fF / setup of D          78 / 28      106 / 37
+NAND2xp5, fanout of four                       42           57
+AOI21xp5, fanout of four                       47           64
+XOR2xp5, fanout of four                        65           89
+one gate level (mean of the three)             52           70
+============================================== ============ ============
+
+The fakeram and fakeregfile macros have a typical view only. Their clock to
+output is 218 ps, which we count as 240 ps with the 10% derate, and their
+setup and hold are 50 ps on all inputs, with the setup counted as 55 ps.
+The scan flop costs 16 ps a stage over the plain flop in LVT, about a third
+of a gate level. In each path below, 30 ps of uncertainty and 15 ps of clock
+OCV come off first. Clock to output is counted with the 5% derate, and what is
+left is divided by 1.05 for the derate on the logic.
+
+============================ ============================================ ========= ===========
+Path                         Fixed costs (ps)                             Left (ps) Gate levels
+============================ ============================================ ========= ===========
+flop to flop, LVT            82 clock to output, 28 setup                 805       15.6
+flop to flop, RVT            112 clock to output, 37 setup                768       11.0
+flop to macro input          82 clock to output, 55 setup, 50 offset      731       14.2
+macro output to flop         240 read, 28 setup, 50 offset gained back    702       13.6
+============================ ============================================ ========= ===========
+
+================ ====================== ============================================= ====================
+Stage            Path                   Logic (estimate)                              Levels of those left
+================ ====================== ============================================= ====================
+index            flop to macro          select of the port register, request
+                                        window, replay, completion, invalidation,
+                                        scrub and initialization, 100 um of wire      5 of 14.2
+tag read         macro to flop          wire only                                     1 of 13.6
+tag correct      flop to flop           (32,26) syndrome, decode and correction of
+                                        four ways, with the miss tracker match and
+                                        the pins beside it                            9 of 15.6
+compare          flop to flop           four 26-bit compares, hit or victim with
+                                        pins, allocation, replay fanout               11 to 13 of 15.6
+compare to bank  flop to macro          the compare, then the hit way into the
+                                        bank address through the bank arbiter         measured, see below
+data read        macro to flop          wire only                                     1 of 13.6
+correct          flop to flop           bank select, (72,64) syndrome, decode and
+                                        correction, response register, 90 um of wire  13 of 15.6
+fill write       flop to macro          (72,64) encode, injection, bank arbiter       9 of 14.2
+tag write        flop to macro          initialization select only, because the
+                                        write word is registered                      1 of 14.2
+================ ====================== ============================================= ====================
+
+The correct and compare stages need LVT, since RVT leaves only 11 levels.
+Folding the issue into compare leaves the path from the compare to the bank
+address pins without a per-level budget. An early estimate of one copy at SS
+with ideal wires put the copy's worst endpoint there. The first placement
+met setup at SS, with a worst slack of +52 ps. We use no SLVT in these
+estimates, which leaves the specification's 35% of SLVT cells for repair.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. Inside the
+block a port path has what is left of the 1000 ps period after the outside
+budget, the 30 ps port-register window, 30 ps of uncertainty and 15 ps of
+clock OCV. An input path also loses the SDFHx1 setup time (28 ps), and an
+output path the derated clock to output (82 ps).
+
+====== ======================================== ============= ================ =================
+Edge   Ports                                    Outside (ps)  Input left (ps)  Output left (ps)
+====== ======================================== ============= ================ =================
+north  request and response                     350           547              493
+south  miss request and fill                    550           347              293
+east   fault and scan                           500           397              343
+====== ======================================== ============= ================ =================
+
+The south output path is the tightest, with 279 ps of cell delay after the
+logic derate for a port buffer and the wire from a register beside the pin.
+The fault output registers sit in the band, about 200 um from the east
+pins. Four repeaters on M6 take about 150 ps of the 343 ps. With the minimum
+delays at 0, an input needs at least 44 ps from pin to register at FF
+(30 ps window, 8 ps hold uncertainty, 6 ps hold time), which two hold buffers
+give.
+
+Floorplan
+---------
+
+The outline is 4:1 and is fixed at RTL freeze from 53% utilization,
+counting standard cells after the scan-flop swap and macros over the core.
+The floorplan script computes it from the netlist it is given and snaps it
+to the row (0.27 um) and site (0.054 um) grid. The figures below are from
+the first placement run, on the netlist at ``MISS_ENTRIES`` = 19 (49,181
+cells). The netlist at 22 has 52,752 cells and about 2% more cell and macro
+area, which makes the outline about 1% larger each way (estimate). The script
+recomputes every figure here.
+
+========================== ================================================= ==============
+Item                       Derivation                                        Value
+========================== ================================================= ==============
+standard cells             after the scan-flop swap                          8,278.5 um2
+macros                     LEF outlines of the 16 macros                     13,576.6 um2
+core area                  21,855.1 um2 / 0.53                               41,236 um2
+core height                sqrt(41,236 / 4) = 101.53 um, 376 rows            101.52 um
+core width                 41,236 um2 / 101.52 um, 7,522 sites               406.188 um
+die                        core and a 2.16 um margin on each side            410.508 x 105.84 um
+north band                 101.52 - 84 (tallest macro) - 2 (halo)            15.52 um
+========================== ================================================= ==============
+
+The margin is a multiple of both the row height and the M4 pitch, so the
+macro pins on the south edge of the core sit on M4 tracks.
+
+Along x the core holds the main region in the west, the lockstep band, and
+the checker region in the east. The band holds the delay stages, comparator,
+fault reporter and reset. They were estimated at about 4,000 cells, 1,230 of
+them flops, or 684 um2, which at 53% over the core height needs 12.7 um. The
+copies must stand at least 10 um apart, and the band is 14.04 um wide
+(260 sites). Each copy region is then 196.07 um wide. Each copy's cells and
+macros are placed in an inclusive region for that copy, and buffers that the
+flow adds on a copy's nets join that copy's region. The checker is the
+mirror image of the main copy, so both control channels face the band and
+the delay stages span only the band.
+
+The macros are 84 um (256x128), 42 um (256x32) and 28 um (64x64) tall. They
+stand against the south edge and leave the north band for the request and
+response logic. The floorplan script stops if the band falls below 10 um,
+which happens when the core is under 96 um high. The response registers
+must then move into the control channel. The columns of one copy, from its
+outer edge, are as follows.
+
+=========================================== ==========
+Column                                      Width (um)
+=========================================== ==========
+data macro, outer bank                      16.72
+bank channel, with the check-bit macro      22.41
+data macro, outer bank                      16.72
+halos of two macros back to back            4
+data macro, inner bank                      16.72
+bank channel, with the check-bit macro      22.41
+data macro, inner bank                      16.72
+halos of two macros back to back            4
+tag macros, one above the other             8.36
+halo                                        2
+control channel                             66.01
+one copy                                    196.07
+=========================================== ==========
+
+Each bank's two data macros face the bank channel between them, which holds
+the read registers and write data, and the check-bit macro stands in that
+channel against the south edge. The channel is at least the check-bit
+macro's 8.36 um, four halos, and 3 um of wiring room on either side where
+the data macros' pins come out, which is 22.36 um, or 22.41 um on the site
+grid. It is widened when the bank's cells need more room at 50% density,
+which they did not in the first placement. The tag macros stand nearest the
+control channel, which holds the intake, tag pipeline, miss tracker, order
+queue and response logic.
+
+The macro pins are on M4 along one edge, so macros are placed R0 or MY only,
+with the pin edge facing the logic that drives them. Placement keeps a 2 um
+halo around each macro and soft blockages in channels narrower than 10 um.
+After the first placement the utilization was 54.3%, with 16 scan chains.
+
+============ ===================================================== ===== ===============
+Edge         Pins                                                  Count Pitch
+============ ===================================================== ===== ===============
+north        ``clk`` and ``rst_n`` at the middle, request and      313   0.30 um over
+             response over the main copy's east half                      about 95 um
+south        miss request and fill, below the main copy's east     302   0.31 um
+             half
+east         fault and scan                                        45    2.2 um
+============ ===================================================== ===== ===============
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and an M7, M8 and M9 mesh whose M8 and M9 straps are the block's
+supply pins. Macros are joined from their M4 pins to M5.
+
+The specification limits static IR drop to 3% per rail at the stated macro
+powers. A rough estimate of the block's power at TT (0.7 V) follows. The
+clock row was first estimated for 9,000 flops and is scaled here to the
+12,707 of synthesis.
+
+=========================== ===================================================== ==========
+Part                        Basis                                                 mW
+=========================== ===================================================== ==========
+macros                      the specification's 3.0, 1.0 and 0.8 mW a macro       31.2
+clock                       12,707 flop clock pins at about 0.7 fJ a cycle, and
+                            the clock net, scaled from 12 mW for 9,000 flops      17
+logic and flop data         52,000 cells at a 10% toggle rate and about 1 fJ a
+                            toggle, doubled for glitches in the ECC trees         10
+leakage                     1.3 nW a flop and under 0.7 nW a gate                 under 0.1
+total                                                                             about 58
+=========================== ===================================================== ==========
+
+That is about 83 mA in each of VDD and VSS. Three percent of 0.7 V is
+21 mV, so the grid may have at most about 0.25 ohm of effective resistance
+from the supply pins to the worst cell on each rail. The macros draw more
+than half of the current, all of it in the south columns, so the joins from
+their M4 pins to M5 carry more than half of the block's current. Sign-off
+measures the drop with the activity of the sustained hit workload.
+
+Size
+----
+
+The requirements estimate about 24,000 cells a copy and about 4,000 for the
+delay stages, comparator and configuration, about 52,000 in all.
+``MISS_ENTRIES`` is set within the 8 to 24 that they accept, to come nearest
+that count, and logic is never added to reach a size. Synthesis of the
+current RTL (flat, at SS, with a 1,000 ps clock) gave these counts, which
+include the 16 macros.
+
+================ ========= ========= ============ ==============
+``MISS_ENTRIES`` Cells     Flops     Area (um2)   Against 52,000
+================ ========= ========= ============ ==============
+16               46,244    11,547    20,283.8     -11.1%
+19               49,181    12,131    20,694.9     -5.4%
+20               49,833    12,323    20,825.6     -4.2%
+21               50,916    12,515    20,978.8     -2.1%
+22               52,752    12,707    21,150.2     +1.4%
+23               53,058    12,899    21,267.2     +2.0%
+================ ========= ========= ============ ==============
+
+``MISS_ENTRIES`` is therefore 22. One step adds a miss entry, a place in the
+miss request FIFO and two order queue entries to each copy. That is 96 flops
+a copy, and with their compares and selects about 970 cells in all, or about
+490 a copy, where the plan assumed 180. Counts for one setting have moved
+by up to about 500 cells between synthesis runs of nearly the same RTL, which
+is more than the margin by which 22 comes nearer than 21. The sweep is
+repeated at RTL freeze.
+
+Targets and results
+-------------------
+
+The first three results are from the bench check of the sign-off command on
+the RTL at ``MISS_ENTRIES`` = 22, in which all 11 runs passed. The clock and
+cell figures are from the project's clock and cell checks on the routed
+database at ``MISS_ENTRIES`` = 22, as recorded in the run record Clock tree
+on the placed block. They are not yet sign-off results.
+
+========================================= ======================== ============================
+Target                                    Limit                    Result
+========================================= ======================== ============================
+sustained hit bytes per cycle             at least 31.9            32 (``test=workload``)
+uncontended hit latency                   at most 7 cycles         7 (``test=latency``)
+mismatch flagged after checker output     at most 3 cycles         2 (``test=lockstep``)
+clock insertion to flops and SRAM pins    at most 350 ps           284.2 and 278.6 ps at SS
+skew at flops                             at most 80 ps            65.3 ps at SS, 43.8 ps at FF
+hold buffers                              under 10% of cell area   2.17%
+SLVT cells                                at most 35%              2.35%
+static IR drop                            at most 3% per rail      not yet measured
+========================================= ======================== ============================
+
+Verification
+------------
+
+The self-checking testbench compares every response with the L2 image and a
+transaction-level reference model, and fails on any fault report it does not
+expect. Its runs are the following.
+
+========================= ==========================================================================
+Run                       Cases
+========================= ==========================================================================
+``test=workload``         sustained hits, then mixed traffic, ``FIGURE hit_bytes_per_cycle``
+``test=latency``          an uncontended hit, ``FIGURE hit_latency_cycles``, then configuration
+                          writes, status reads and reserved requests among reads
+``test=miss_rate``        random misses at a 64-cycle L2, beats in any order,
+                          ``FIGURE miss_lines_per_cycle``
+``test=random``           random traffic over five lines a set with back-pressure everywhere,
+                          run with seeds 1 and 2
+``test=backpressure``     back-pressure on the response, miss and fault ports, a victim hit
+                          behind a nearly full queue, and the order of waiting reports
+``test=reset``            each reset alone, during the initialization and in mid-traffic, each
+                          followed by an access in its first cycle
+``test=ecc_data``         data error injection in each copy and in both, masks, the scrubber
+``test=ecc_tag``          tag error injection in each copy and in both, the tag scrub, two
+                          uncorrectable events lined up
+``test=lockstep``         comparator injection on every group but the miss payload, without a
+                          reset in between, re-arm, a mismatch over a waiting report,
+                          ``FIGURE mismatch_flag_cycles``
+``test=directed``         the cases of findings O1, O3, O4 and R2 of the Tegmine-TL1 design review
+========================= ==========================================================================
+
+Mutation testing by the sign-off command caught 25 of 30 mutants over all
+modules (83%, against a required 85%) and 17 of 20 in the control logic
+(85%, against a required 70%). The overall figure is below its limit, and the
+five surviving mutants still need better tests.
+
+Model checking
+--------------
+
+Two Murphi models are in model/. One holds the messages between the cache
+and the L2, and the other follows the lookup, queue, miss tracker, fill and
+tag-write pipeline cycle by cycle. ``make model`` runs them outside CI.
+Their sizes, run times and findings are not yet recorded here.
+
+RTL freeze
+----------
+
+RTL freeze: not declared yet. At freeze the outline is fixed from the
+measured area and joins the specification's limits.
