@@ -349,9 +349,9 @@ Reset
 ``rst_n`` is synchronized inside the block by two flops, so it enters and
 leaves reset a few cycles after ``rst_n`` changes, and the checker two
 cycles after the main copy. ``rst_n`` must be held low for at least four
-cycles. Transfers can still happen in the first two cycles after ``rst_n``
-falls; from the third rising edge after ``rst_n`` is first sampled low, no
-port takes a transfer. While the block is in reset no port takes a transfer:
+cycles. Transfers can still happen at the first three rising edges at
+which ``rst_n`` is sampled low, and at power-up the outputs have no meaning
+until then; from the fourth such edge on, no port takes a transfer. While the block is in reset no port takes a transfer:
 ``req_ready`` and ``fill_ready`` are low, and ``resp_valid``, ``miss_valid``
 and ``fault_valid`` are low. A reset in mid-traffic drops every request,
 response and miss in flight; they are not answered.
