@@ -29,7 +29,7 @@
     "files": ["tb/tl1_ref_model.sv", "tb/tl1_port_checker.sv", "tb/tegmine_tl1_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -115,10 +115,8 @@ module tegmine_tl1_tb;
   function automatic void fail(string text);
     failures++;
     $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, text);
-    if (failures >= 5) begin
-      $display("BENCH FAIL %0d failures", failures);
-      $finish;
-    end
+    if (failures >= 5)
+      $fatal(1, "BENCH FAIL %0d failures", failures);
   endfunction
 
   // requester
@@ -176,6 +174,9 @@ module tegmine_tl1_tb;
   longint reuse_cycles;
   longint reuse_count;
   int line_beats_owed [logic [30:0]];
+  int old_beats_owed [32];
+  longint old_beat_last;
+  int l2_pair_delay;
   longint miss_first_valid;
   longint misses_total;
   longint fills_total;
@@ -209,6 +210,7 @@ module tegmine_tl1_tb;
 
   // reset bookkeeping
   bit reset_sampled [4];
+  bit reset_applied;
   longint reset_fall_cycle;
   longint reset_rise_cycle;
   bit waiting_first_ready;
@@ -231,11 +233,17 @@ module tegmine_tl1_tb;
       waiting_first_ready = 1;
     end
 
-    monitor_request();
-    monitor_response();
-    monitor_miss();
-    monitor_fill();
-    monitor_fault();
+    // Outputs mean nothing until a reset has reached them.
+    if (!reset_sampled[0] && !reset_sampled[1] && !reset_sampled[2] && !reset_sampled[3])
+      reset_applied = 1;
+
+    if (reset_applied) begin
+      monitor_request();
+      monitor_response();
+      monitor_miss();
+      monitor_fill();
+      monitor_fault();
+    end
 
     model.check_unclaimed(cycle);
     drain_model();
@@ -299,6 +307,9 @@ module tegmine_tl1_tb;
       fail($sformatf("miss ID %0d, but the block has %0d miss entries", miss_id, model.miss_entries));
     if (id_beats_owed[miss_id] > 0)
       fail($sformatf("miss ID %0d reused while the L2 still owes %0d beats for it", miss_id, id_beats_owed[miss_id]));
+    if (old_beats_owed[miss_id] > 0)
+      fail($sformatf("miss ID %0d reused while the L2 may still send %0d beats of it from before the reset", miss_id,
+                     old_beats_owed[miss_id]));
     owed = line_beats_owed.exists(miss_addr) ? line_beats_owed[miss_addr] : 0;
     if (owed > 0)
       fail($sformatf("second miss request for line %h while the first is outstanding", miss_addr));
@@ -325,7 +336,15 @@ module tegmine_tl1_tb;
     item.generation = generation;
     item.line = line;
     item.id = id;
-    if (l2_round_fixed > 0) begin
+    if (l2_pair_delay > 0) begin
+      last_beat = random.chance(50);
+      item.beat = !last_beat;
+      item.due = cycle + l2_pair_delay;
+      beat_queue.push_back(item);
+      item.beat = last_beat;
+      item.due = cycle + l2_pair_delay + 1;
+      beat_queue.push_back(item);
+    end else if (l2_round_fixed > 0) begin
       last_beat = random.chance(50);
       other = random.range(l2_round_fixed / 2, l2_round_fixed - 1);
       item.beat = last_beat;
@@ -353,6 +372,10 @@ module tegmine_tl1_tb;
       model.beat_delivered(fill_current.miss, fill_current.beat, cycle);
       id_beats_owed[fill_current.id]--;
       line_beats_owed[fill_current.line]--;
+    end else if (fill_current.generation >= 0 && fill_current.generation != generation
+                 && old_beats_owed[fill_current.id] > 0) begin
+      old_beats_owed[fill_current.id]--;
+      old_beat_last = cycle;
     end
     fill_presenting = 0;
   endfunction
@@ -438,6 +461,15 @@ module tegmine_tl1_tb;
       fill_current.miss = -1;
     foreach (beat_queue[i])
       beat_queue[i].miss = -1;
+
+    // beats that the L2 still sends from before the reset
+    for (int i = 0; i < 32; i++)
+      old_beats_owed[i] = 0;
+    foreach (beat_queue[i])
+      if (beat_queue[i].generation >= 0)
+        old_beats_owed[beat_queue[i].id]++;
+    if (fill_presenting && fill_current.generation >= 0)
+      old_beats_owed[fill_current.id]++;
   endfunction
 
   function automatic void watchdog();
@@ -449,11 +481,9 @@ module tegmine_tl1_tb;
     else if (model.pending_responses() == 0)
       stall_cycles = 0;
     if (stall_cycles > 5000)
-      fail($sformatf("watchdog: no response for 5000 cycles with %0d requests outstanding", model.pending_responses()));
-    if (cycle > max_cycles) begin
-      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
-      $finish;
-    end
+      $fatal(1, "BENCH FAIL watchdog: no response for 5000 cycles with %0d requests outstanding", model.pending_responses());
+    if (cycle > max_cycles)
+      $fatal(1, "BENCH FAIL watchdog: run passed %0d cycles", max_cycles);
   endfunction
 
   function automatic bit beat_held(beat_item_t item);
@@ -684,6 +714,23 @@ module tegmine_tl1_tb;
                      taken[1]));
   endfunction
 
+  // reports taken since the last check_faults, each as {level, syndrome}
+  function automatic void check_report_order(string step, logic [9:0] expected [$]);
+    string wanted;
+    string seen;
+    bit differ;
+    differ = fault_log.size() != expected.size();
+    foreach (expected[i])
+      wanted = {wanted, $sformatf(" %0d/%h", expected[i][9:8], expected[i][7:0])};
+    foreach (fault_log[i]) begin
+      seen = {seen, $sformatf(" %0d/%h", fault_log[i].level, fault_log[i].syndrome)};
+      if (i < expected.size() && {fault_log[i].level, fault_log[i].syndrome} !== expected[i])
+        differ = 1;
+    end
+    if (differ)
+      fail($sformatf("%s: reports (level/syndrome)%s, expected%s", step, seen, wanted));
+  endfunction
+
   function automatic int count_reports(bit [1:0] level, int copy);
     int count;
     count = 0;
@@ -896,7 +943,8 @@ module tegmine_tl1_tb;
     check_faults("workload");
   endtask
 
-  // An uncontended hit is answered in exactly seven cycles; then registers among reads.
+  // An uncontended hit is answered in exactly seven cycles; then registers among reads, and the
+  // reserved-request count run past its largest value.
   task automatic test_latency();
     logic [36:0] line;
     logic [36:0] lines [$];
@@ -948,6 +996,16 @@ module tegmine_tl1_tb;
     end
     wait_idle();
     check_faults("registers");
+
+    // the reserved-request count stops at its largest value
+    for (int i = model.reserved_count; i < 65540; i++)
+      send(KIND_RESERVED, 37'(random.next64()));
+    status();
+    send(KIND_RESERVED, 37'(random.next64()));
+    status();
+    wait_idle(80000);
+    if (last_status[47:32] !== 16'hFFFF)
+      fail($sformatf("reserved requests %0d after 65541, expected 65535", last_status[47:32]));
   endtask
 
   // Random misses against a 64-cycle L2, beats in any order.
@@ -1047,6 +1105,7 @@ module tegmine_tl1_tb;
     logic [36:0] checker_line;
     logic [36:0] main_line;
     logic [36:0] both_line;
+    longint when;
 
     start(0);
     l2_timing(10, 40);
@@ -1143,24 +1202,56 @@ module tegmine_tl1_tb;
     inject_data(main_line, 1, 0, 2, 4, -1);
     inject_data(both_line, 1, 1, 3, 5, 6);
     check_faults("report order setup");
-    // The first report is shown at once and must be held, so the order is seen in those behind it.
+    // The first report of a step is shown at once and held, so the order is seen in those behind
+    // it.  In step 2 the main copy presents its corrected event while the checker's report is
+    // held, so that event leaves ahead of the main copy's newer uncorrectable one, and the
+    // uncorrectable one still passes the corrected event waiting behind it.
     for (int step = 0; step < 3; step++) begin
+      logic [36:0] order_lines [$];
+      logic [9:0] order_reports [$];
+      case (step)
+        0: begin
+          order_lines = '{main_line, checker_line, main_line};
+          order_reports = '{10'h110, 10'h188, 10'h110};
+        end
+        1: begin
+          order_lines = '{checker_line, main_line, checker_line};
+          order_reports = '{10'h188, 10'h110, 10'h188};
+        end
+        default: begin
+          order_lines = '{checker_line, main_line, main_line, both_line};
+          order_reports = '{10'h188, 10'h298, 10'h110, 10'h218, 10'h110};
+        end
+      endcase
       fault_hold = 1;
-      read(step == 0 ? main_line : checker_line);
+      foreach (order_lines[i]) begin
+        read(order_lines[i]);
+        wait_idle();
+      end
+      fault_hold = 0;
+      wait_cycles(30);
+      check_report_order($sformatf("report order %0d", step), order_reports);
+      check_faults($sformatf("report order %0d", step));
+    end
+
+    // The checker runs two cycles behind, so a checker event from one read and a main event
+    // from a read d cycles later arrive together at d = 2.  Up to there the main copy's event
+    // leaves first, and from d = 3 on the checker's, which is then the older.
+    for (int distance = 1; distance <= 4; distance++) begin
+      fault_hold = 1;
+      read(main_line);
       wait_idle();
-      read(step == 1 ? main_line : step == 0 ? checker_line : main_line);
-      wait_idle();
-      read(step == 0 ? main_line : step == 1 ? checker_line : both_line);
+      when = cycle + 4;
+      read(checker_line, when);
+      read(main_line, when + distance);
       wait_idle();
       fault_hold = 0;
       wait_cycles(30);
-      if (fault_log.size() != 3 + step / 2)
-        fail($sformatf("report order %0d: %0d reports", step, fault_log.size()));
-      else if (step < 2 && (fault_log[1].syndrome[7] == step[0] || fault_log[2].syndrome[7] != step[0]))
-        fail($sformatf("report order %0d: waiting reports of one level did not leave oldest first", step));
-      else if (step == 2 && (fault_log[1].level != 2 || fault_log[2].level != 2 || fault_log[3].level != 1))
-        fail("report order: a waiting level 1 report went ahead of newer level 2 reports");
-      check_faults($sformatf("report order %0d", step));
+      if (distance <= 2)
+        check_report_order($sformatf("reads %0d cycles apart", distance), '{10'h110, 10'h110, 10'h188});
+      else
+        check_report_order($sformatf("reads %0d cycles apart", distance), '{10'h110, 10'h188, 10'h110});
+      check_faults($sformatf("reads %0d cycles apart", distance));
     end
 
     // everything at random, no errors
@@ -1183,6 +1274,7 @@ module tegmine_tl1_tb;
     longint number;
     longint earlier;
     int entries;
+    int late;
 
     // first reset, with a miss waiting for the first cycle of req_ready
     apply_reset(8);
@@ -1252,18 +1344,37 @@ module tegmine_tl1_tb;
     if (live_beats_owed() != 2 * entries)
       fail($sformatf("%0d beats owed before the mid-traffic reset, expected %0d", live_beats_owed(), 2 * entries));
     apply_reset(6);
-    // the held beats arrive during the initialization, for IDs that will be used again
+
+    // Murphi counterexamples messages_no_drain and messages_no_drain_data: the held beats
+    // arrive during the initialization, three in its first cycles and a beat of ID 0 in the
+    // last cycle the L2 is allowed, and the IDs are used again at once.  Any miss request
+    // with an ID that the L2 may still answer from before the reset fails.
     l2_hold_all = 0;
-    foreach (beat_queue[i])
-      beat_queue[i].due = cycle + random.range(2, 200);
+    late = -1;
+    foreach (beat_queue[i]) begin
+      beat_queue[i].due = reset_rise_cycle + (i < 3 ? 1 : random.range(4, 200));
+      if (beat_queue[i].id == 0)
+        late = i;
+    end
+    if (late < 0)
+      fail("test error: no beat of ID 0 held across the reset");
+    else
+      beat_queue[late].due = reset_rise_cycle + 256;
+    old_beat_last = -1;
     number = next_request();
     read(address(9, 33, 0));
     for (int i = 0; i < 2 * entries; i++)
       read(address((10 + i) % SETS, 34, i[0]));
     wait_ready();
-    if (beat_queue.size() > 0 || fill_presenting)
-      fail("test error: held beats not delivered during the initialization");
+    if (beat_queue.size() > 0 || fill_presenting || old_beat_last != reset_rise_cycle + 256)
+      fail($sformatf("test error: held beats not delivered during the initialization, the last at cycle %0d",
+                     old_beat_last));
     l2_keep_across_reset = 0;
+
+    // Murphi counterexample messages_stray_beat: besides the old beats above, which no entry
+    // waits for during the initialization, a beat of ID 0 lands before the first miss after it
+    fill_current = '{miss: -1, generation: -1, line: 31'(random.next64()), id: 5'd0, beat: 1'b0, due: cycle};
+    fill_presenting = 1;
     wait_idle();
     resp_ready_percent = 100;
     if (accept_cycles[number] != first_ready_cycle)
@@ -1282,6 +1393,12 @@ module tegmine_tl1_tb;
       @(cycle_done);
       while (fill_presenting)
         @(cycle_done);
+    end
+
+    // the lines those entries filled last are unchanged
+    for (int i = 0; i < 2 * entries; i++) begin
+      read(address((10 + i) % SETS, 34, 0));
+      read(address((10 + i) % SETS, 34, 1));
     end
     for (int i = 0; i < entries; i++)
       read(address(20 + i % 40, 36, i[0]));
@@ -1412,6 +1529,11 @@ module tegmine_tl1_tb;
         wait_idle();
         if (misses_total != earlier + 1)
           fail("line answered from an uncorrectable half was not refetched");
+        // the refetch reuses the miss entry, which must not stay marked
+        read(other_half(line));
+        wait_idle();
+        if (misses_total != earlier + 1)
+          fail("line refetched after an uncorrectable half did not hit");
         check_faults("uncorrectable half answered early");
       end else begin
         wait_cycles(25);
@@ -1525,11 +1647,11 @@ module tegmine_tl1_tb;
           expect_fault(2'd1, ecc_syndrome(c, 1, model.tag_errors[c][s].way / 2, model.tag_errors[c][s].way), 8'hFF, 1, 1,
                        $sformatf("tag scrub of set %0d in copy %0d", s, c));
           if (c == COPY_MAIN)
-            model.add_event(COUNT_TAG_CORRECTED, earlier, earlier + 1400);
+            model.add_event(COUNT_TAG_CORRECTED, earlier, earlier + 2000);
           model.clear_tag_error(c, s);
         end
-    configure(REG_SCRUB, 1);
-    wait_cycles(1400);
+    configure(REG_SCRUB, 2);
+    wait_cycles(2000);
     configure(REG_SCRUB, 0);
     wait_idle();
     check_scrub_pair(tag_syndrome(0, line));
@@ -1589,12 +1711,15 @@ module tegmine_tl1_tb;
     check_faults("uncorrectable tag error in the main copy");
   endtask
 
-  // Comparator injection on each group, 100 cycles apart without a reset, and a mismatch over a waiting report.
+  // Comparator injection on every group without a reset, a mismatch over a waiting report, and
+  // the re-arm after real mismatches.
   task automatic test_lockstep();
     logic [36:0] lines [$];
     logic [36:0] line;
     longint number;
+    longint earlier;
     longint flagged;
+    int bit_number;
     longint worst;
     int group;
     int order [$];
@@ -1607,19 +1732,24 @@ module tegmine_tl1_tb;
       read(lines[i]);
     wait_idle();
 
-    // Group 5 (miss payload) is compared only while a miss request is valid, so it is left out.
+    // Only hits run here, so no miss request is valid when group 5 is inverted.  Its bit
+    // numbers are 36 and above, which only the modulo brings into the group.
     worst = 0;
-    order = '{3, 2, 1, 0, 4, 6, 3};
+    order = '{3, 2, 5, 1, 0, 4, 6, 5, 3};
     foreach (order[i]) begin
       group = order[i];
       for (int j = 0; j < 5; j++)
         read(lines[random.below(16)]);
       number = next_request();
-      configure(REG_COMPARE_INJECT, (32'(group) << 8) | 32'(random.below(256)));
+      earlier = misses_total;
+      bit_number = group == 5 ? 36 + random.below(220) : random.below(256);
+      configure(REG_COMPARE_INJECT, (32'(group) << 8) | 32'(bit_number));
       for (int j = 0; j < 5; j++)
         read(lines[random.below(16)]);
       expect_fault(2'd3, 8'(1 << group), 8'hFF, 1, 1, $sformatf("comparator injection on group %0d", group));
       wait_request(number);
+      if (misses_total != earlier || miss_valid === 1'b1)
+        fail("test error: a miss request near a comparator injection");
       wait_cycles(10);
       foreach (fault_log[k])
         if (fault_log[k].level == 3) begin
@@ -1669,6 +1799,35 @@ module tegmine_tl1_tb;
     if (fault_log.size() == 0 || fault_log[0].level != 3)
       fail("the mismatch was not the first report taken");
     check_faults("mismatch over a waiting report");
+
+    // group 7 inverts nothing, also when it replaces an earlier target
+    configure(REG_COMPARE_INJECT, 32'h0300 | 32'(random.below(256)));
+    configure(REG_COMPARE_INJECT, 32'h0700 | 32'(random.below(256)));
+    wait_idle();
+    check_faults("group 7 in place of group 3");
+
+    // A real mismatch is reported and the next one is not, until a group 7 write re-arms the flag.
+    // Each mismatch is an uncorrectable word in the main copy alone, in a set never read again.
+    for (int k = 0; k < 3; k++) begin
+      line = address(40 + k, 92, 0);
+      inject_data(line, 1, 0, k, 3, 9);
+      check_faults($sformatf("real mismatch %0d, setup", k));
+      read(line);
+      wait_idle();
+      if (k == 1)
+        foreach (fault_expects[i])
+          if (fault_expects[i].level == 3) begin
+            fault_expects[i].low = 0;
+            fault_expects[i].high = 0;
+            fault_expects[i].what = "mismatch after an unreported one, without a re-arm";
+          end
+      check_faults($sformatf("real mismatch %0d", k));
+      if (k == 1) begin
+        configure(REG_COMPARE_INJECT, 32'h0700 | 32'(random.below(256)));
+        wait_idle();
+        check_faults("group 7 re-arm");
+      end
+    end
   endtask
 
   // One test for each finding of the design reviews.
@@ -1783,6 +1942,121 @@ module tegmine_tl1_tb;
     end
     $display("held lookups: miss request of C this many cycles after its transfer, by variant:%s", delays);
     check_faults("design review cases");
+
+    // The L2 answers every miss with both beats one and two cycles after its request from here on.
+    l2_pair_delay = 1;
+
+    // Murphi counterexample pipeline_two_cycle_check: A misses and evicts B, and B is read 1 to
+    // 8 cycles after A, so that B's tag read meets A's victim write.  B must miss.
+    for (int k = 1; k <= 8; k++) begin
+      set = 20 + k % 4;
+      fill_ways(set, 230 + 4 * k, 4);
+      victim_line = victim_address(set, k[0]);
+      fresh = address(set, 270 + k, !k[0]);
+      earlier = misses_total;
+      number = next_request();
+      when = cycle + 4;
+      read(fresh, when);
+      read(victim_line, when + k);
+      wait_idle();
+      if (accept_cycles[number + 1] - accept_cycles[number] != k)
+        fail($sformatf("test error: victim read taken %0d cycles after the miss, not %0d",
+                       accept_cycles[number + 1] - accept_cycles[number], k));
+      if (misses_total != earlier + 2)
+        fail($sformatf("victim line read %0d cycles after the evicting miss: %0d miss requests, expected 2", k,
+                       misses_total - earlier));
+    end
+
+    // Murphi counterexample pipeline_original_ports: as above, but with resp_ready held low so
+    // that the order queue is full around B's lookup, released 0 to 4 cycles after B's tag
+    // read.  The filler count moves the full point between A and B.
+    for (int variant = 0; variant < 40; variant++) begin
+      set = 24 + variant % 4;
+      if (variant < 4)
+        fill_ways(set, 280, 4);
+      victim_line = victim_address(set, variant[0]);
+      fresh = address(set, 290 + variant, 0);
+      fillers = 2 * entries + 1 + variant % 4;
+      earlier = misses_total;
+      resp_hold = 1;
+      for (int i = 0; i < fillers; i++)
+        read(lines[i % 8]);
+      when = cycle + fillers + 8;
+      number = next_request();
+      read(fresh, when);
+      read(victim_line, when + 1 + variant / 5);
+      wait_accepted(number + 1);
+      wait_cycles(2 + variant % 5);
+      resp_hold = 0;
+      wait_idle();
+      if (misses_total != earlier + 2)
+        fail($sformatf("held queue, variant %0d: %0d miss requests, expected 2", variant, misses_total - earlier));
+    end
+
+    // Murphi counterexample pipeline_stale_partner_ports: B is in the partner way of A's
+    // victim, and a hit on the other macro word steers C's victim to B's way while A fills.
+    // A's last beat is swept from 2 cycles before C's transfer to 7 after, so that A's
+    // completion write meets C's allocation write, and B is read after both and answered
+    // after C's fill.  The completion write must not bring B back: B misses.
+    for (int variant = 0; variant < 20; variant++) begin
+      tl1_candidate state;
+      int way;
+      int offset;
+      longint last_beat;
+      logic [36:0] partner_line;
+      logic [36:0] steer_line;
+      logic [36:0] third_line;
+      set = 28 + variant % 4;
+      offset = variant % 10 - 2;
+      if (variant < 4)
+        fill_ways(set, 310, 4);
+      if (model.sets[set].unknown || model.sets[set].candidates.size() != 1) begin
+        fail($sformatf("test error: the model has no single state for set %0d", set));
+        break;
+      end
+      state = model.sets[set].candidates[0];
+      way = choose_victim(state.resident, 4'b0000, state.plru);
+      partner_line = {state.tag[way ^ 1], 6'(set), variant[0], 5'(random.next64())};
+      steer_line = {state.tag[way < 2 ? 2 : 0], 6'(set), !variant[0], 5'(random.next64())};
+      fresh = address(set, 320 + variant, 0);
+      third_line = address(set, 350 + variant, 1);
+      l2_held_lines[line_of(fresh)] = 1;
+      l2_held_lines[line_of(third_line)] = 1;
+      earlier = misses_total;
+      read(fresh);
+      wait_misses(earlier + 1);
+      when = cycle + 4;
+      read(steer_line, when);
+      read(third_line, when + 3);
+      last_beat = when + 3 + offset;
+      l2_release(line_of(fresh), 0, last_beat - 1, 1);
+      when = last_beat + (variant < 10 ? 1 : 8);
+      if (when < cycle + 9)
+        when = cycle + 9;
+      read(partner_line, when);
+      wait_accepted(next_request() - 1);
+      wait_cycles(12);
+      l2_release(line_of(third_line), 0, cycle + 1, 1);
+      wait_idle();
+      if (way_of(fresh) != way || way_of(third_line) != (way ^ 1))
+        fail($sformatf("test error: A in way %0d and C in way %0d, expected %0d and %0d", way_of(fresh),
+                       way_of(third_line), way, way ^ 1));
+      if (misses_total != earlier + 3)
+        fail($sformatf("partner word, variant %0d: %0d miss requests, expected 3", variant, misses_total - earlier));
+    end
+
+    // Murphi counterexample pipeline_merge_waits: the second read of a cold line merges with a
+    // miss whose beats may both have landed already.  Both reads must be answered.
+    for (int variant = 0; variant < 64; variant++) begin
+      l2_pair_delay = 1 + variant % 4;
+      line = address(32 + variant % 16, 360 + variant, random.chance(50));
+      when = cycle + 4;
+      read(line, when);
+      read(variant[3] ? other_half(line) : line, when + 1 + variant / 8);
+      wait_idle();
+    end
+    l2_pair_delay = 0;
+    check_faults("model counterexamples");
   endtask
 
   // run selection and the end of the run
@@ -1824,14 +2098,21 @@ module tegmine_tl1_tb;
     for (int i = 0; i < 32; i++) begin
       id_beats_owed[i] = 0;
       id_last_request[i] = -1;
+      old_beats_owed[i] = 0;
     end
+    old_beat_last = -1;
+    l2_pair_delay = 0;
+    reuse_cycles = 0;
+    reuse_count = 0;
     miss_first_valid = -1;
     misses_total = 0;
     fills_total = 0;
+    last_status = '0;
     fault_level3_first = -1;
     fault_first = -1;
     for (int i = 0; i < 4; i++)
-      reset_sampled[i] = 0;
+      reset_sampled[i] = 1;
+    reset_applied = 0;
     reset_fall_cycle = -100;
     reset_rise_cycle = -100;
     waiting_first_ready = 0;
@@ -1842,7 +2123,7 @@ module tegmine_tl1_tb;
       test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    max_cycles = 60000;
+    max_cycles = test_name == "latency" ? 140000 : 60000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     verbose = $test$plusargs("verbose");
     trace = $test$plusargs("trace");
@@ -1872,7 +2153,7 @@ module tegmine_tl1_tb;
     if (failures == 0 && port_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d failures", failures + port_errors);
+      $fatal(1, "BENCH FAIL %0d failures", failures + port_errors);
     $finish;
   end
 

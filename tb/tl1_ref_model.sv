@@ -282,6 +282,9 @@ package tl1_ref_model_pkg;
     logic [31:0] mask;
   } tag_pending_t;
 
+  // Which ways a lookup finds pinned depends on timing that the ports do not show, so each set
+  // keeps every state that some legal timing could have led to, and the miss requests seen at the
+  // port prune them.  Data and order are checked exactly; hits and misses whenever the states agree.
   class tl1_ref_model;
     int unsigned seed;
     int miss_entries;
@@ -510,6 +513,8 @@ package tl1_ref_model_pkg;
         fail($sformatf("status %0d: scrub interval %0d, expected %0d", index, data[15:0], entry.scrub));
       if (data[17:16] !== entry.mask)
         fail($sformatf("status %0d: fault mask %0d, expected %0d", index, data[17:16], entry.mask));
+      if (data[23:18] !== '0)
+        fail($sformatf("status %0d: bits 23 to 18 are %h, expected zero", index, data[23:18]));
       if ($isunknown(data[31:24]) || data[31:24] < 8 || data[31:24] > 24)
         fail($sformatf("status %0d: miss entries %0d outside 8 to 24", index, data[31:24]));
       else if (miss_entries == 0)
@@ -522,6 +527,10 @@ package tl1_ref_model_pkg;
         if (reserved_times[i] > entry.accepted && reserved_times[i] <= now)
           high++;
       value = int'(data[47:32]);
+      if (high > 65535)
+        high = 65535;
+      if (low > 65535)
+        low = 65535;
       if ($isunknown(data[47:32]) || value < low || value > high)
         fail($sformatf("status %0d: reserved requests %0d, expected %0d to %0d", index, data[47:32], low, high));
       if (data[127:48] !== '0)
@@ -549,7 +558,7 @@ package tl1_ref_model_pkg;
       end
     endfunction
 
-    // release of a way held by a queued read: between its compare and two cycles before its response
+    // release of a way held by a queued read: between its compare and the cycle before its response
     function void queue_release(int holder, output longint low, output longint high);
       low = requests[holder].compare_low + 1;
       high = requests[holder].response_first - 1;
