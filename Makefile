@@ -33,7 +33,7 @@ early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # Checks of every landing
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function

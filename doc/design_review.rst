@@ -194,8 +194,8 @@ RTL. Runs that have not been made say so.
        order. Nothing is held at compare.
      - bench run ``test=directed`` (a read of a line that a miss two requests
        ahead evicts, behind an order queue held full, with the release swept
-       over 24 variants). The pipeline Murphi model has no recorded result
-       yet.
+       over 24 variants). The pipeline Murphi model returns another line's data
+       under the plan's rule and passes under the built one.
    * - R3
      - The fallback that compares raw tags while the syndrome is computed
        turns a single-bit error on the hit way into a miss with an extra miss
@@ -210,5 +210,24 @@ RTL. Runs that have not been made say so.
        mismatch) and bench run ``test=latency``, which printed ``FIGURE
        hit_latency_cycles 7``
 
-Counterexamples of the Murphi models get rows here, each with the bench test
-that covers it. No model result has been recorded yet.
+The Murphi models' counterexamples, each found under a weaker rule than the
+one built, are covered by these directed tests, which pass on the RTL.
+
+============================== ================================================ =============================================
+Counterexample                 Failing case under the weaker rule                Covering test
+============================== ================================================ =============================================
+L2 beat after initialization   a pre-reset beat lands after the initialization   bench run ``test=reset`` (stray beat of ID 0
+                               with no miss entry waiting for it                 after the initialization, then read-back)
+ID reused with beats owed      a new miss takes ID 0 while the L2 still owes     bench run ``test=reset`` (held beats, last one
+                               the old ID 0's beats                              256 cycles after ``rst_n`` rises, owed-ID check)
+half of another line           the old beat 1 fills the new line, with clean     bench run ``test=reset`` (same sequence, both
+                               ECC                                               halves checked against the L2 image)
+plan's hold rule               a read held one or two cycles behind a full       bench run ``test=directed`` (40 variants of
+                               queue hits the evicted way                        queue fill and release)
+two-write check with the       the victim line read three or four cycles after   bench run ``test=directed`` (victim read 1 to
+correct stage                  the evicting miss hits the old way                8 cycles after the miss)
+partner word from allocation   a completion write restores the partner way's     bench run ``test=directed`` (20 variants of
+                               old tag over another allocation                   the partner miss's last beat)
+merge waits on landed beats    a merge waits on beats that already landed and    bench run ``test=directed`` (64 variants of
+                               the queue deadlocks                               distance and L2 delay, with the watchdog)
+============================== ================================================ =============================================

@@ -930,7 +930,54 @@ Model checking
 Two Murphi models are in model/. One holds the messages between the cache
 and the L2, and the other follows the lookup, queue, miss tracker, fill and
 tag-write pipeline cycle by cycle. ``make model`` runs them outside CI.
-Their sizes, run times and findings are not yet recorded here.
+Both are cut to the smallest size at which requests meet on one set, one
+way and one miss entry, and ``make model`` runs fourteen configurations in
+about five minutes (the run of 20 December, on a loaded machine).
+
+============================== ========= ============ ==============================
+Configuration                  States    Checker (s)  Outcome
+============================== ========= ============ ==============================
+messages, no reset             85,502    3            pass, progress checked
+messages, one reset            171,042   7            pass
+L2 without its drain duty      63-2,575  0            fails (three runs)
+pipeline, revised rules        237,135   48           pass, progress checked
+pipeline, two sets             1,684,184 59           pass, safety only
+original plan's rules          64,200    6            wrong data at the port
+correct stage, two-write check 25,201    1            wrong data at the port
+partner word from allocation   45,703    3            wrong data at the port
+merge waits on landed beats    5,738     0            deadlock
+============================== ========= ============ ==============================
+
+The messages model is one set of 3 ways, 4 lines, 2 miss entries, an order
+queue of 4 and 6 reads; the pipeline model is one set of 2 ways (the two
+ways of one tag word), 3 lines, 2 miss entries, a queue of 4 and 5 reads.
+They leave out ECC, the scrubber, configuration and status requests, request
+IDs, the lockstep copies, the pseudo-LRU order (the victim is a free choice)
+and, in the pipeline model, reset.
+
+What they found and what had to be decided:
+
+* The tag register file has no usable write mask, so every tag write
+  rewrites both ways of its word. The completion write must take the other
+  way's word from a read that has seen every later write to the set. The RTL
+  does this by sending completions through the lookup pipeline with a
+  checked read of their own; taking the word from the allocation's read
+  returns another line's data.
+* A read that merges with a miss must wait only for beats the miss still
+  owes, or the order queue deadlocks.
+* The stale window must count from the tag read edge itself. A window that
+  counts back a fixed number of cycles from the compare fails as soon as
+  the correct stage is added, with no hold at all.
+* The original plan's rule (replay only after a hold longer than the
+  two-cycle check) returns another line's data after a hold of one or two
+  cycles behind a full queue, which is the second review's case.
+* Without the L2's duty to deliver or drop pre-reset beats during the
+  initialization, a reused miss ID takes an old beat and a read returns half
+  of another line with clean ECC.
+
+The pipeline model checks the replay-instead-of-waiting rule of the RTL, but
+not its reservation of queue room at the index or its completion through the
+pipeline; those rest on the bench.
 
 RTL freeze
 ----------
