@@ -67,3 +67,93 @@ doc/floorplan.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	cp $(FLOW_DIR)/4_place.png $@
+
+# Clock tree, routing and the final layout
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# The final database, DEF and netlist, and the GDS that sign-off reads
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+
+FLOW_CLOCKED := flow/corners.tcl $(FLOW_COMMON)
+$(eval $(call flow_stage,5_cts,flow/5_cts.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/4_place.odb))
+$(eval $(call flow_stage,6_route,flow/6_route.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/5_cts.odb))
+
+# The finishing script writes the database under the name that sign-off
+# and the hand-off views use
+$(FLOW_DIR)/6_final.inputs: flow/7_finish.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/6_route.odb flow-inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ md5sum $(filter-out flow-inputs,$^); echo '$(PNR_RUN) $(FLOW_PLATFORM)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
+	@echo "flow: 7_finish, log in $(FLOW_DIR)/logs/7_finish.log"
+	@start=$$(date +%s); \
+	  $(FLOW_ENV) $(PNR_RUN) flow/7_finish.tcl > $(FLOW_DIR)/logs/7_finish.log 2>&1 \
+	    || { tail -n 40 $(FLOW_DIR)/logs/7_finish.log; exit 1; }; \
+	  echo "flow: 7_finish took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+
+# GDS: the routed DEF with the cells' layouts, merged by KLayout
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
+	@echo "gds: $@, log in $(FLOW_DIR)/logs/merge_gds.log"
+	@klayout -zz -r flow/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=$< -rd gds=$@ \
+	  > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+
+# The specification's clock and cell-share targets on the final layout,
+# each also run once on a bad case that must fail it
+.PHONY: check-clock check-clock-bad check-cells check-cells-bad check-layout
+
+check-layout: check-clock check-cells check-clock-bad check-cells-bad
+
+CLOCK_CHECK = PLATFORM_DIR=$(FLOW_PLATFORM) openroad -exit -no_splash scripts/clock_report.tcl
+CELL_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,--lef $(FLOW_PLATFORM)/lef/$(lef).lef)
+CELL_CHECK = python3 scripts/cell_share.py $(CELL_LEFS)
+
+check-clock: $(FLOW_DIR)/6_final.def
+	@for corner in SS FF; do \
+	  CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_SDC=$(FLOW_SDC) \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt \
+	    $(CLOCK_CHECK) > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 \
+	    || { tail -n 12 $(FLOW_DIR)/logs/clock_$$corner.log; exit 1; }; \
+	  cat $(FLOW_DIR)/reports/clock_$$corner.rpt; \
+	done
+
+check-clock-bad:
+	@mkdir -p build/pd
+	@CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_CORNER=SS \
+	  CLOCK_REPORT=build/pd/clock_bad.rpt $(CLOCK_CHECK) > build/pd/clock_bad.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^clock: FAIL" build/pd/clock_bad.rpt; then \
+	  echo "check-clock-bad: the check failed on the bad tree, as it must"; \
+	else \
+	  echo "check-clock-bad: the check did not fail on its limits"; exit 1; \
+	fi
+
+check-cells: $(FLOW_DIR)/6_final.def
+	$(CELL_CHECK) --def $< --report $(FLOW_DIR)/reports/cell_share.rpt
+
+check-cells-bad:
+	@mkdir -p build/pd
+	@$(CELL_CHECK) --def tests/cases/cell_share_bad.def --report build/pd/cell_share_bad.rpt > /dev/null; \
+	if [ $$? -eq 1 ] && grep -q "^cells: FAIL" build/pd/cell_share_bad.rpt; then \
+	  echo "check-cells-bad: the check failed on the bad case, as it must"; \
+	else \
+	  echo "check-cells-bad: the check did not fail on its limits"; exit 1; \
+	fi
+
+# Pictures of the routed layout and its clock tree, drawn by OpenROAD's viewer
+.PHONY: final-pictures
+
+final-pictures: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/6_final.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/6_final_clock.png \
+	  openroad -no_splash -exit flow/clock_picture.tcl > $(FLOW_DIR)/logs/picture_clock.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture_clock.log; exit 1; }

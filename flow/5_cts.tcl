@@ -1,0 +1,436 @@
+# Clock tree, SRAM clock branches and timing repair behind the tree
+
+source [file join [file dirname [info script]] corners.tcl]
+load_stage 4_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [$block findNet clk]
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Scan enable from its pin
+# The scan enable tree has a root in each copy and in the band, all three on
+# the port's own net, up to 300 um from the pin on the east edge. The
+# port's driver alone left over 400 ps of slew at the far roots, against the
+# library's 320 ps. A repeater stands beside the pin and one beside each
+# root, each driving the next root and the repeater beyond it, so no wire
+# is much over 100 um. Case analysis holds scan_en in both modes, which
+# keeps repair off this net. The roots are dont-touch, and let go while
+# their inputs are rewired.
+set scan_en [$block findNet scan_en]
+set roots {}
+foreach iterm [$scan_en getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend roots [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  }
+}
+set pin_box [[$block findBTerm scan_en] getBBox]
+set farther {}
+set index 0
+foreach root [lsort -real -index 0 $roots] {
+  set iterm [lindex $root 1]
+  lassign [[$iterm getInst] getLocation] x y
+  set loads [concat [list [pin_name $iterm]] $farther]
+  [$iterm getInst] setDoNotTouch 0
+  set repeater [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+    -location [list [microns [expr {$x + [dbu 2.0]}]] [microns $y]] \
+    -buffer_name scan_en_repeater_$index -net_name scan_en_repeated_$index]
+  [$iterm getInst] setDoNotTouch 1
+  set farther [list [get_full_name $repeater]/A]
+  incr index
+}
+set repeater [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $farther \
+  -location [list [microns [expr {[$pin_box xMin] - [dbu 3.0]}]] [microns [$pin_box yMin]]] \
+  -buffer_name scan_en_repeater_$index -net_name scan_en_repeated_$index]
+foreach inst [$block getInsts] {
+  if {[string match scan_en_repeater* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The tree's inner levels drive 24 buffers each across a region, which
+# left 335 ps of slew at the slow corner. They become BUFx12.
+set strong [$db findMaster BUFx12_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_(main|band|checker)_([0-9]+)_[0-9]+$} [$inst getName] -> region level] && $level > 0} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $strong
+    $inst setDoNotTouch 1
+  }
+}
+group_new_cells
+detailed_placement
+
+# Macro pins on the M4 tracks
+# The detailed router reaches a macro's M4 pins only along M4 tracks. The
+# upper register file of each tag stack stands 32 um above the lower one,
+# which leaves its pins 32 nm off the 48 nm pitch, so such a macro moves up
+# to the next track. Its supply bars are 96 nm high and the vias from the
+# M5 straps 46 nm, which stay on the bars.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set off [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
+  if {$off} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $track_pitch - $off}]
+    $inst setPlacementStatus $status
+    puts "macro [$inst getName] moved up [expr {$track_pitch - $off}] database units onto the M4 tracks"
+  }
+}
+check_macros 4.0
+
+# SRAM clock pins off the tree
+# Left on the net, the 20 SRAM clock pins would be balanced as plain sinks,
+# with no room for the offset that their inputs need. They are taken off
+# here and get branches of their own once the register tree stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# Clock wires
+# Estimates take M5's resistance, under half the platform's clock average.
+# The trunk is routed on M6 and M7, which are lower still.
+set_wire_rc -clock -layer M5
+
+# Regions lifted while the tree is built
+# Every row lies in a region, so a new cell of no group has no legal site,
+# and the builder's buffers would be legalized far from where it put them.
+# The regions lose their groups until the new buffers have joined groups by
+# where they stand.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set fences {}
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    lappend fences $region $group
+    $region removeGroup $group
+  }
+}
+
+# Tree
+# LVT buffers throughout, the root next to the clk pin over the lockstep
+# band. The builder follows clk through the 40 clock gates, builds a tree on
+# every gated net and balances it with the free branches. Naming the gated
+# nets in -clk_nets made it build them as separate trees hung below the
+# leaves, 100 to 150 ps late.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -apply_ndr none -max_skew 40 -max_slew 60
+
+foreach {region group} $fences {
+  $region addGroup $group
+}
+
+# Clock cells by where they stand
+# The builder files its buffers under the group of some sink, which would
+# pull the root into a bank channel, and the rules for new cells pass over
+# clock nets. A clock cell joins the region it stands in.
+proc group_clock_cells {cells} {
+  set block [ord::get_db_block]
+  foreach inst $cells {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    [$block findGroup [region_at $inst]] addInst $inst
+  }
+}
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend clock_cells $inst
+  }
+}
+group_clock_cells $clock_cells
+
+# Every gated net behind a tree of its own
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} {
+      error "gated net of [$inst getName] drives [$master getName] without a tree"
+    }
+  }
+}
+puts "gated nets with a tree: $gates"
+
+# Tree buffers below the clock port, gated branches aside
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst
+      lappend found {*}[tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set tree [tree_buffers $clock_net]
+
+# Trunk
+# Nets that drive only tree buffers form the trunk, routed on M6 and M7 at
+# twice the width and spacing. The clock layer range binds the nets that
+# reach no register or macro clock pin, which are these.
+set_routing_layers -signal M2-M7 -clock M6-M7
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets [list $clock_net]
+foreach inst $tree {
+  set net [[$inst findITerm Y] getNet]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $tree [$iterm getInst]] < 0} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock tree: [llength $tree] buffers, [llength $trunk_nets] trunk nets"
+
+# Register clock arrival, late at the slow corner
+estimate_parasitics -placement
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+set sram_names {}
+foreach iterm $sram_pins {
+  dict set sram_names [string map {\\ ""} [[$iterm getInst] getName]] 1
+}
+set group_of {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL"} {
+    dict set group_of [string map {\\ ""} [$inst getName]] [[$inst getGroup] getName]
+  }
+}
+set register_pins {}
+set total 0.0
+set group_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_property [get_property $pin instance] full_name]
+  if {![dict exists $sram_names $name]} {
+    set at [get_property $pin arrival_max_rise]
+    lappend register_pins $pin
+    set total [expr {$total + $at}]
+    dict lappend group_arrivals [dict get $group_of $name] $at
+  }
+}
+set register_mean [expr {$total / [llength $register_pins]}]
+puts [format "register clock arrival at SS: mean %.1f ps over %d pins" $register_mean [llength $register_pins]]
+set group_means {}
+dict for {group arrivals} $group_arrivals {
+  dict set group_means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "  %-14s mean %.1f ps over %d pins" $group [dict get $group_means $group] [llength $arrivals]]
+}
+
+# SRAM clock branches
+# Each SRAM gets a branch of its own: a short chain of buffers from the
+# trunk, ending in a leaf beside its clock pin, which has 25 fF (50 fF on a
+# register file with its two clocks). The pin aims at the mean arrival of
+# the registers of the SRAM's own group (its copy, or the bank whose channel
+# it faces) less the offset of its kind. The read paths of every SRAM end
+# in a register with over 600 ps to spare, so the offset is set by the
+# inputs alone. Clocking an SRAM early pays part of the 50 ps hold on each
+# input and costs its setup as much. The tag register files have over
+# 100 ps of setup on their inputs and are clocked 40 ps early. The bank
+# macros' address, enable and write data come through the bank arbiter and
+# ECC encoder with 20 to 40 ps to spare on the global routes, and their
+# launching registers, gated read registers among them, stand 20 to 50 ps
+# later than the block's mean, so they are clocked with their bank and
+# their inputs get hold buffers instead.
+# Branches from the trunk leave the register tree as it was built: leaves
+# hung on its lower levels slowed the registers below them by up to 70 ps
+# on the global routes. Each branch starts at the nearest trunk buffer that
+# is early enough, and one to four stages of buffers, evenly spaced towards
+# the pin, with three sizes for the last, are tried on the timer. The
+# branch that brings the pin nearest its aim stays.
+set sram_offsets {fakeregfile_64x64 40.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
+set stem_cell [$db findMaster BUFx12_ASAP7_75t_L]
+set leaf_cells [lmap name {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {$db findMaster $name}]
+set macro_pins {}
+foreach iterm $sram_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+proc sram_target {macro} {
+  global group_means sram_offsets
+  set mean [dict get $group_means [[$macro getGroup] getName]]
+  return [expr {$mean - [dict get $sram_offsets [[$macro getMaster] getName]]}]
+}
+set trunk_drivers {}
+foreach net $trunk_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend trunk_drivers [$driver getInst]
+  }
+}
+
+# One branch: stages buffers from the source towards the pin, the last of
+# them the leaf; returns the buffers, first to last
+proc build_branch {name source pin_box stages leaf_cell} {
+  global block stem_cell
+  lassign [$source getLocation] x0 y0
+  set x1 [$pin_box xMin]
+  set y1 [$pin_box yMin]
+  set input [[$source findITerm Y] getNet]
+  set cells {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set cell [expr {$stage == $stages ? $leaf_cell : $stem_cell}]
+    set inst [odb::dbInst_create $block $cell ${name}_$stage]
+    set share [expr {double($stage) / $stages}]
+    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set input [odb::dbNet_create $block ${name}_net$stage]
+    $input setSigType CLOCK
+    [$inst findITerm Y] connect $input
+    lappend cells $inst
+  }
+  return $cells
+}
+proc remove_branch {cells} {
+  set nets [lmap inst $cells {[$inst findITerm Y] getNet}]
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+set index 0
+set leaves {}
+foreach {macro pins} $macro_pins {
+  set box [[lindex $pins 0] getBBox]
+  set target [sram_target $macro]
+  set source ""
+  foreach inst $trunk_drivers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {[arrival [$inst getName]/Y] < $target - 45.0 && ($source eq "" || $distance < $nearest)} {
+      set source $inst
+      set nearest $distance
+    }
+  }
+  if {$source eq ""} {
+    error "no trunk buffer early enough for [$macro getName]"
+  }
+  set best ""
+  foreach stages {1 2 3 4} {
+    foreach cell $leaf_cells {
+      set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
+      foreach iterm $pins {
+        $iterm connect [[[lindex $branch end] findITerm Y] getNet]
+      }
+      estimate_parasitics -placement
+      set miss [expr {abs([arrival [pin_name [lindex $pins 0]]] - $target)}]
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      remove_branch $branch
+      if {$best eq "" || $miss < $best_miss} {
+        set best [list $stages $cell]
+        set best_miss $miss
+      }
+    }
+  }
+  lassign $best stages cell
+  set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
+  foreach iterm $pins {
+    $iterm connect [[[lindex $branch end] findITerm Y] getNet]
+  }
+  foreach inst $branch {
+    $inst setDoNotTouch 1
+  }
+  dict set leaves [lindex $branch end] [lindex $pins 0]
+  dict set branches [lindex $branch end] $branch
+  incr index
+}
+group_clock_cells [concat {*}[dict values $branches]]
+detailed_placement
+estimate_parasitics -placement
+
+set stream [open $reports_dir/5_cts_sram_branches.rpt w]
+puts $stream [format "register clock mean at SS %.1f ps" $register_mean]
+puts $stream [format "%-52s %-20s %7s %-20s %8s %8s %8s %8s" "SRAM clock pin" "branch source" "stages" "leaf" "um" "arrival" "offset" "aim"]
+dict for {leaf pin} $leaves {
+  set source [[[[[lindex [dict get $branches $leaf] 0] findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$source getLocation] x y
+  set distance [microns [expr {abs($x - [[$pin getBBox] xMin]) + abs($y - [[$pin getBBox] yMin])}]]
+  set at [arrival [pin_name $pin]]
+  puts $stream [format "%-52s %-20s %7d %-20s %8.1f %8.1f %8.1f %8.1f" [pin_name $pin] [$source getName] [llength [dict get $branches $leaf]] [[$leaf getMaster] getName] $distance $at \
+    [expr {$register_mean - $at}] [expr {$register_mean - [sram_target [$pin getInst]]}]]
+}
+close $stream
+puts [exec cat $reports_dir/5_cts_sram_branches.rpt]
+
+# Constraints again, now that the tree stands
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+puts "before repair: [timing_figures]"
+
+# Setup, then hold at both corners
+# Hold is repaired with 10 ps in hand, which the estimates on placed wires
+# can lose by routing.
+repair_design
+repair_timing -setup
+repair_hold 10
+group_new_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "after repair: [timing_figures]"
+
+# Reports
+report_clock_latency -corner ss
+report_clock_latency -corner ff
+report_clock_skew -corner ss
+report_clock_skew -corner ff
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports_dir/5_cts_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $reports_dir/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/5_cts_electrical.rpt
+report_cell_usage > $reports_dir/5_cts_cells.rpt
+set stream [open $reports_dir/5_cts.txt w]
+dict for {name value} [timing_figures] {
+  puts $stream "$name $value"
+}
+close $stream
+
+save_stage 5_cts

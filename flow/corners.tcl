@@ -1,0 +1,54 @@
+# Slow and fast corners in one session, for the stages behind the clock tree
+
+# The common setup reads the slow Liberty files. Here each of them is read
+# for the slow corner and its fast twin for the fast one, so that hold is
+# repaired at both. The SRAMs have a single typical view, read at both.
+define_corners ss ff
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner ss $file
+  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+}
+source [file join [file dirname [info script]] setup.tcl]
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+
+# Shift paths
+# The functional constraints hold scan_en at 0, which leaves every scan input
+# untimed. Hold is therefore repaired and reported twice, with scan_en held
+# at 1 as the scan shift constraints hold it, then at 0. Setup in shift mode
+# has ten times the period and is not repaired here.
+proc repair_hold {margin} {
+  foreach shift {1 0} {
+    set_case_analysis $shift [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin
+  }
+}
+
+# A stage behind the tree: port delays count from the registers' mean
+# clock arrival, which the constraints find once the tree is built. The
+# clock layer range binds the trunk, the nets that reach no register or
+# macro clock pin, which goes on M6 and M7.
+proc load_clocked_stage {stage} {
+  set ::clock_tree_built 1
+  load_stage $stage
+  set_routing_layers -signal M2-M7 -clock M6-M7
+}
+
+# Worst slack at each corner and total negative slack, in ps, functional
+# mode, with the shift paths' hold beside it
+proc timing_figures {} {
+  set figures {}
+  foreach corner {ss ff} {
+    dict set figures setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]
+    dict set figures hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]
+  }
+  dict set figures setup_tns_ps [format %.1f [total_negative_slack -max]]
+  dict set figures hold_tns_ps [format %.1f [total_negative_slack -min]]
+  set_case_analysis 1 [get_ports scan_en]
+  foreach corner {ss ff} {
+    dict set figures shift_hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  return $figures
+}
