@@ -47,4 +47,5 @@ ci:
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) check-layout
 	signoff run -j 4 $(SIGNOFF_CONFIG)

@@ -137,7 +137,7 @@ RTL. Runs that have not been made say so.
        gated branch with the free ones. Port registers stay on free branches.
      - clock tree run and ``make check-clock`` on the routed database at
        ``MISS_ENTRIES`` = 22, at SS and FF, recorded in the run record Clock
-       tree on the placed block (skew at the flops 65.3 ps at SS)
+       tree on the placed block (skew at the flops 58.4 ps at SS on the final layout)
    * - B2
      - The far corners are about 295 um of wire from the clock pin. With RVT
        clock buffers the insertion estimate is 384 ps, and with the
@@ -146,8 +146,8 @@ RTL. Runs that have not been made say so.
      - Trunk on M6 and M7 at double width and spacing, LVT clock buffers, the
        layers' own RC in the estimates, and one gate level at most. The
        estimate is then 298 ps with derates, against a target of 300 ps.
-     - the same run (insertion at SS with derates 284.2 ps to the flops and
-       278.6 ps to the SRAM clock pins)
+     - the same run (insertion at SS with derates 308.0 ps to the flops and
+       300.1 ps to the SRAM clock pins)
    * - B3
      - The north row band is 98 - 84 - 2 = 12 um, not 14 um, and it falls
        below 10 um if the synthesized area comes in 14% under the estimate.

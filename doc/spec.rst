@@ -882,10 +882,10 @@ Target                                    Limit                    Result
 sustained hit bytes per cycle             at least 31.9            32 (``test=workload``)
 uncontended hit latency                   at most 7 cycles         7 (``test=latency``)
 mismatch flagged after checker output     at most 3 cycles         2 (``test=lockstep``)
-clock insertion to flops and SRAM pins    at most 350 ps           284.2 and 278.6 ps at SS
-skew at flops                             at most 80 ps            65.3 ps at SS, 43.8 ps at FF
-hold buffers                              under 10% of cell area   2.17%
-SLVT cells                                at most 35%              2.35%
+clock insertion to flops and SRAM pins    at most 350 ps           308.0 and 300.1 ps at SS
+skew at flops                             at most 80 ps            58.4 ps at SS, 33.0 ps at FF
+hold buffers                              under 10% of cell area   3.58%
+SLVT cells                                at most 35%              2.61%
 static IR drop                            at most 3% per rail      not yet measured
 ========================================= ======================== ============================
 

@@ -51,6 +51,15 @@ detailed_placement
 set congestion $reports_dir/6_route_congestion_repaired.rpt
 file delete $congestion
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+puts "overflow after the repairs' incremental routes: [routed_overflow $congestion] gcell edges"
+
+# Guides for the detailed router
+# The incremental updates reroute only the nets that the repairs touched,
+# which crowds them where the cells went, and once left 28 edges over the
+# reserve where a full route leaves two to five. The guides are made afresh.
+set congestion $reports_dir/6_route_congestion_final.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
 set overflow [routed_overflow $congestion]
 
 estimate_parasitics -global_routing

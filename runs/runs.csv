@@ -2,10 +2,11 @@ run,record,netlist,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_
 synth_sweep_22,runs/01_first_synthesis.rst,MISS_ENTRIES=22,synthesis,9,,,,,7573.6,52752 cells with the 16 macros; slack is the estimate of synthesis; 21 gives 50916
 place_bank_fences_30um,runs/02_first_placement.rst,MISS_ENTRIES=19,placement,-286,,,,,,write gates grouped with the copy; channels too wide
 place_first,runs/02_first_placement.rst,MISS_ENTRIES=19,placement,0,0,,,,8278.5,worst endpoint +52 ps; utilization 54.3%
-cts_gated_nets_listed,runs/05_clock_tree.rst,MISS_ENTRIES=16,clock tree (trial),,,,,,,gated flops 260 to 518 ps; skew 258 ps; root legalized 165 um from the pin
-cts_traced_regions_lifted,runs/05_clock_tree.rst,MISS_ENTRIES=16,clock tree (trial),,,,,,,flops 208 to 259 ps; skew 51 ps with derates
-route_leaves_on_tree,runs/06_route.rst,MISS_ENTRIES=16,global route,-24.4,-60.2,8.2,17,,,late bank register below three SRAM leaves; not routed in detail
-route_macro_pins_off_track,runs/06_route.rst,MISS_ENTRIES=16,global route,-26.7,-206.1,8.9,9,,,416 register file pins with no access point; detailed route stopped
-route_macros_on_tracks,runs/06_route.rst,MISS_ENTRIES=16,final and GDS,37.5,0.0,1.8,8,0,8956.3,flow extraction; router violations 0
-signoff_full,runs/07_signoff.rst,MISS_ENTRIES=22,whole sign-off,18.1,0.0,2.4,2,0,9413.5,SIGNOFF FAIL: electrical (scan_en slew) gatesim mutants record
-signoff_scan_repeaters,runs/07_signoff.rst,MISS_ENTRIES=22,"sign-off timing,layout,logic,decks",19.6,0.0,4.8,2,0,9445.1,FAIL: electrical (12 scan_en pins at 334.6 ps)
+cts_gated_nets_listed,runs/03_clock_tree.rst,MISS_ENTRIES=16,clock tree (trial),,,,,,,gated flops 260 to 518 ps; skew 258 ps; root legalized 165 um from the pin
+cts_traced_regions_lifted,runs/03_clock_tree.rst,MISS_ENTRIES=16,clock tree (trial),,,,,,,flops 208 to 259 ps; skew 51 ps with derates
+route_leaves_on_tree,runs/04_route.rst,MISS_ENTRIES=16,global route,-24.4,-60.2,8.2,17,,,late bank register below three SRAM leaves; not routed in detail
+route_macro_pins_off_track,runs/04_route.rst,MISS_ENTRIES=16,global route,-26.7,-206.1,8.9,9,,,416 register file pins with no access point; detailed route stopped
+route_macros_on_tracks,runs/04_route.rst,MISS_ENTRIES=16,final and GDS,37.5,0.0,1.8,8,0,8956.3,flow extraction; router violations 0
+signoff_full,runs/05_signoff.rst,MISS_ENTRIES=22,whole sign-off,18.1,0.0,2.4,2,0,9413.5,SIGNOFF FAIL: electrical (scan_en slew) gatesim mutants record
+signoff_scan_repeaters,runs/05_signoff.rst,MISS_ENTRIES=22,"sign-off timing,layout,logic,decks",19.6,0.0,4.8,2,0,9445.1,FAIL: electrical (12 scan_en pins at 334.6 ps)
+signoff_scan_tree_upsized,runs/05_signoff.rst,MISS_ENTRIES=22,"sign-off timing,layout,logic,decks",40.8,0.0,8.2,5,0,9595.9,SIGNOFF PARTIAL: 21 checks pass; bench gatesim mutants record not run

@@ -26,7 +26,9 @@ as above, none in the pin-side halos      62 edges
 ========================================= =============================
 
 A few edges over the reserve stay at the macros' pin edges, all with free
-tracks by the router's own count. The stage lets at most 20 such edges
+tracks by the router's own count. A second global route with no reserve at
+all, meant to show whether the tracks themselves sufficed there, left more
+edges over (six against five) and was dropped. The stage lets at most 20 such edges
 pass, and the detailed router's violations are what decides.
 
 Macro pins off the tracks
@@ -44,20 +46,30 @@ nothing.
 Timing on the global routes
 ---------------------------
 
-Before the SRAM clocks came from trunk branches, setup at global route
-ended at -24 to -27 ps after repair, on paths from the late bank register
-``u_checker.g_bank[1].u_bank.loaded`` into the bank macros (see the clock
-tree record). With the branches it closes.
+While the SRAM leaves hung freely on the tree's lower levels, setup at
+global route ended at -24 to -27 ps after repair, on paths from the late
+bank register ``u_checker.g_bank[1].u_bank.loaded`` into the bank macros
+(see the clock tree record). Two leaves at most on a tree buffer, weighed by
+how much they slowed it, closed it at +3.7 ps, and the trunk branches of the
+final flow at +15.9 to +38.0 ps.
 
 ======================== ======== ======== ======== ======== ===========
 Run (SS setup, FF hold)  WNS, ps  TNS, ps  hold, ps overflow router viol.
 ======================== ======== ======== ======== ======== ===========
 16, leaves on tree       -24.4    -60.2    8.2      17       not routed
-16, leaves on tree       -24.8    -146.8   8.1      5        not routed
-16, final tree           3.7      0.0      1.0      8        0
+16, no-reserve check     -24.8    -146.8   8.1      5        not routed
+16, macros on tracks     3.7      0.0      1.0      8        0
 22, trunk branches       23.5     0.0      5.2      2        0
 22, scan enable repeated 15.9     0.0      7.3      2        0
+22, scan tree upsized    38.0     0.0      8.9      28       not routed
+22, guides made afresh   30.9     0.0      9.0      5        0
 ======================== ======== ======== ======== ======== ===========
+
+With the scan enable tree's inner levels upsized, the incremental routes of
+the repairs left 28 edges over the reserve, around the checker's first bank
+channel, where the first full route had left two. The incremental updates
+reroute only the nets that the repairs touched, where the new cells went.
+The stage now makes the guides afresh after the repairs, which left five.
 
 Detailed routing of the final layout took under three minutes on four
 threads and left no violation. Nets route on M2 to M7; the clock trunk on

@@ -69,20 +69,24 @@ Routed figures
 --------------
 
 ``make check-clock`` on the final DEF with the router's extracted SPEF, and
-``make check-cells``:
+``make check-cells``. The second column is the layout of the full sign-off
+run, the third the final one, after the scan enable repair (see the
+sign-off record), whose placement gave a tree some 30 ps later.
 
-================================== ========= ========= ============
-Figure                             SS        FF        limit
-================================== ========= ========= ============
-skew at the flops                  65.3 ps   43.8 ps   80 ps
-insertion to the flops             284.2 ps  167.9 ps  350 ps (300)
-insertion to the SRAM clock pins   278.6 ps  168.3 ps  350 ps (300)
-flop mean less SRAM pin arrival    -41.2 to  -29.1 to
-                                   +43.5 ps  +23.8 ps
-hold buffers, share of cell area   2.17%               under 10%
-SLVT cells, share of all cells     2.35%               35%
-================================== ========= ========= ============
+================================== ================ ================ ============
+Figure                             full run SS / FF final SS / FF    limit
+================================== ================ ================ ============
+skew at the flops                  65.3 / 43.8 ps   58.4 / 33.0 ps   80 ps
+insertion to the flops             284.2 / 167.9 ps 308.0 / 172.6 ps 350 ps (300)
+insertion to the SRAM clock pins   278.6 / 168.3 ps 300.1 / 172.0 ps 350 ps (300)
+flop mean less SRAM arrival, SS    -41.2 to 43.5 ps -42.2 to 41.1 ps
+hold buffers, share of cell area   2.17%            3.58%            under 10%
+SLVT cells, share of all cells     2.35%            2.61%            35%
+================================== ================ ================ ============
 
 Skew is measured between arrivals midway between their early and late edge,
-so the tree's own derates do not count as skew. The clock pins' slew at the
-typical corner was not measured here.
+so the tree's own derates do not count as skew. On the final layout the
+insertion to the flops is 8 ps over the 300 ps budget and within the
+specification's 350 ps. Sign-off's own clock check passed on both layouts,
+with 64.9 and 56.6 ps of clock skew, 43.5 and 28.7 ps of port skew and 44.8
+and 44.7 ps of clock slew.
