@@ -886,7 +886,7 @@ clock insertion to flops and SRAM pins    at most 350 ps           308.0 and 300
 skew at flops                             at most 80 ps            58.4 ps at SS, 33.0 ps at FF
 hold buffers                              under 10% of cell area   3.58%
 SLVT cells                                at most 35%              2.61%
-static IR drop                            at most 3% per rail      not yet measured
+static IR drop                            at most 3% per rail      2.80% (estimate)
 ========================================= ======================== ============================
 
 Verification
