@@ -183,6 +183,34 @@ foreach entry $plan {
   }
 }
 
+# Macro pins on the M4 tracks
+# The detailed router reaches a macro's M4 pins only along M4 tracks. The
+# upper tag register file of each copy stands 32 um above the lower one,
+# which leaves its pins 32 nm off the 48 nm pitch, so such a macro moves up
+# to the next track.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      break
+    }
+  }
+  set off [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
+  if {$off} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $track_pitch - $off}]
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] moved up [expr {$track_pitch - $off}] database units onto the M4 tracks"
+  }
+}
+
 # Macros legal: inside the core, clear of each other with their halos
 set macro_insts [check_macros [expr {2 * $halo}]]
 

@@ -153,16 +153,17 @@ puts [exec cat $reports_dir/scan_chains.rpt]
 # Each copy and the band get a tree of their own below one root buffer, so
 # no buffer of one copy drives the other copy's flops. Sinks are clustered by location,
 # at most 24 to a buffer. The buffers are marked dont-touch, since placement
-# and repair would otherwise take them out again. Repair may still buffer
-# the port's own net across the die.
+# and repair would otherwise take them out again. The first level drives
+# flops close by and is BUFx4f. The inner levels drive 24 buffers each
+# across a region, which left 335 ps of slew at the slow corner with BUFx4f,
+# so they are BUFx12.
 set scan_en [port_net scan_en]
-set buffer_cell [$db findMaster BUFx4f_ASAP7_75t_L]
 set fanout 24
 
-proc new_buffer {name x y} {
-  global buffer_cell
+proc new_buffer {name level x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $buffer_cell $name]
+  set cell [expr {$level ? "BUFx12_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $output
   $inst setLocation $x $y
@@ -200,7 +201,7 @@ proc tree_level {sinks region level} {
       set part [lrange $column $run [expr {$run + $fanout - 1}]]
       set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap iterm $part {pin_x $iterm}]]] / [llength $part])}]
       set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap iterm $part {pin_y $iterm}]]] / [llength $part])}]
-      set buffer [new_buffer scan_en_${region}_${level}_$index $x $y]
+      set buffer [new_buffer scan_en_${region}_${level}_$index $level $x $y]
       foreach iterm $part {
         $iterm disconnect
         $iterm connect [[$buffer findITerm Y] getNet]
@@ -228,14 +229,47 @@ dict for {region pins} $sinks {
   [lindex $pins 0] connect $scan_en
   puts "scan enable: $region tree of $level levels over $count pins"
 }
+
+# Pins again, now that the cells stand near their final places
+constrain_pins
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+
+# Scan enable from its pin
+# The three roots sit on the port's own net, up to 300 um from the pin on
+# the east edge, and the port's driver alone left over 400 ps of slew at the
+# far roots, against the library's 320 ps. A repeater stands beside the pin
+# and one beside each root, each driving its root and the repeater beyond
+# it, so no wire is much over 100 um. Case analysis holds scan_en in both
+# modes, which keeps repair off this net.
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set roots {}
+foreach iterm [$scan_en getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend roots [list [inst_x [$iterm getInst]] $iterm]
+  }
+}
+set farther {}
+set index 0
+foreach root [lsort -integer -index 0 $roots] {
+  set iterm [lindex $root 1]
+  lassign [[$iterm getInst] getLocation] x y
+  set repeater [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [concat [list [pin_name $iterm]] $farther] \
+    -location [list [microns [expr {$x + [dbu 2.0]}]] [microns $y]] \
+    -buffer_name scan_en_repeater_$index -net_name scan_en_repeated_$index]
+  set farther [list [get_full_name $repeater]/A]
+  incr index
+}
+set pin_box [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $farther \
+  -location [list [microns [expr {[$pin_box xMin] - [dbu 3.0]}]] [microns [$pin_box yMin]]] \
+  -buffer_name scan_en_repeater_$index -net_name scan_en_repeated_$index
+group_new_cells
 foreach inst [$block getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
-
-# Pins again, now that the cells stand near their final places
-constrain_pins
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 
 save_stage 3_scan
