@@ -726,25 +726,25 @@ give.
 Floorplan
 ---------
 
-The outline is 4:1 and is fixed at RTL freeze from 53% utilization,
+The outline is 4:1 and was fixed at RTL freeze from 53% utilization,
 counting standard cells after the scan-flop swap and macros over the core.
-The floorplan script computes it from the netlist it is given and snaps it
-to the row (0.27 um) and site (0.054 um) grid. The figures below are from
-the first placement run, on the netlist at ``MISS_ENTRIES`` = 19 (49,181
-cells). The netlist at 22 has 52,752 cells and about 2% more cell and macro
-area, which makes the outline about 1% larger each way (estimate). The script
-recomputes every figure here.
+The figures come from the synthesized netlist of the frozen RTL, as the
+floorplan run reads it. The floorplan script holds the resulting rows and
+sites as constants, and the floorplan check holds the placed design to
+53% within half a point.
 
 ========================== ================================================= ==============
 Item                       Derivation                                        Value
 ========================== ================================================= ==============
-standard cells             after the scan-flop swap                          8,278.5 um2
+standard cells             after the scan-flop swap                          8,775.8 um2
 macros                     LEF outlines of the 16 macros                     13,576.6 um2
-core area                  21,855.1 um2 / 0.53                               41,236 um2
-core height                sqrt(41,236 / 4) = 101.53 um, 376 rows            101.52 um
-core width                 41,236 um2 / 101.52 um, 7,522 sites               406.188 um
-die                        core and a 2.16 um margin on each side            410.508 x 105.84 um
-north band                 101.52 - 84 (tallest macro) - 2 (halo)            15.52 um
+core area                  22,352.4 um2 / 0.53                               42,174 um2
+core height                sqrt(42,174 / 4) = 102.68 um, 380 rows            102.60 um
+core width                 42,174 um2 / 102.60 um, 7,612 sites               411.048 um
+utilization reached        22,352.4 / (411.048 x 102.60)                     53.00%
+die                        core and a 2.16 um margin on each side            415.368 x 106.92 um
+die area                                                                     44,411 um2
+north band                 102.60 - 84 (tallest macro) - 2 (halo)            16.60 um
 ========================== ================================================= ==============
 
 The margin is a multiple of both the row height and the M4 pitch, so the
@@ -752,10 +752,9 @@ macro pins on the south edge of the core sit on M4 tracks.
 
 Along x the core holds the main region in the west, the lockstep band, and
 the checker region in the east. The band holds the delay stages, comparator,
-fault reporter and reset. They were estimated at about 4,000 cells, 1,230 of
-them flops, or 684 um2, which at 53% over the core height needs 12.7 um. The
-copies must stand at least 10 um apart, and the band is 14.04 um wide
-(260 sites). Each copy region is then 196.07 um wide. Each copy's cells and
+fault reporter and reset. Their 670 um2 of cells at 60% over the core
+height need 10.9 um. The copies must stand at least 10 um apart, and the
+band is 14.04 um wide (260 sites). Each copy region is then 198.50 um wide. Each copy's cells and
 macros are placed in an inclusive region for that copy, and buffers that the
 flow adds on a copy's nets join that copy's region. The checker is the
 mirror image of the main copy, so both control channels face the band and
@@ -781,8 +780,8 @@ data macro, inner bank                      16.72
 halos of two macros back to back            4
 tag macros, one above the other             8.36
 halo                                        2
-control channel                             66.01
-one copy                                    196.07
+control channel                             68.44
+one copy                                    198.50
 =========================================== ==========
 
 Each bank's two data macros face the bank channel between them, which holds
@@ -982,5 +981,8 @@ pipeline; those rest on the bench.
 RTL freeze
 ----------
 
-RTL freeze: not declared yet. At freeze the outline is fixed from the
-measured area and joins the specification's limits.
+The RTL is frozen at commit 25f83f4, with ``MISS_ENTRIES`` = 22. The
+outline above was fixed from that netlist, and its die area of 44,411 um2
+is now a goal of the block. A later change to the RTL needs a reason from
+a report, a review or a failing test, and is recorded with it in
+``runs/``.

@@ -43,16 +43,17 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds the cells and macros at 53% and is four times as wide as it
-# is tall. The margin to the die is a multiple of both the row height and the
-# M4 pitch, so macro pins on the core's south edge sit on M4 tracks.
+# Fixed at RTL freeze. The frozen netlist has 8,775.8 um2 of cells after the
+# scan-flop swap and 13,576.6 um2 of macros, which at 53% and 4:1 give 380
+# rows and 7,612 sites. The margin to the die is a multiple of both the row
+# height and the M4 pitch, so macro pins on the core's south edge sit on M4
+# tracks.
 set utilization 0.53
 set aspect 4.0
+set rows 380
+set sites 7612
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -13,6 +13,8 @@ UTILIZATION = 0.53
 # under 0.3 points, so half a point is allowed.
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 4.0
+# Die fixed at RTL freeze, in um
+FROZEN_DIE = (415.368, 106.92)
 ASPECT_TOLERANCE = 0.02
 COPY_SEPARATION = 10.0
 HALO = 2.0
@@ -23,6 +25,7 @@ CHAINS = 16
 CHAIN_SPREAD = 1.15
 TOP_SIGNAL_LAYER = 7
 ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
@@ -184,6 +187,10 @@ def check_utilization(check, floorplan, masters):
     check.report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"floorplan: utilization {100 * utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
                  f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%)")
+    width = floorplan.die[2] - floorplan.die[0]
+    height = floorplan.die[3] - floorplan.die[1]
+    check.report(abs(width - FROZEN_DIE[0]) < 1e-6 and abs(height - FROZEN_DIE[1]) < 1e-6,
+                 f"floorplan: die {width:.3f} x {height:.3f} um (fixed at RTL freeze: {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um)")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     check.report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT, f"floorplan: aspect ratio {aspect:.3f} (target {ASPECT})")
 
@@ -256,7 +263,8 @@ def check_macros(check, placed, masters):
         halo = component["halo"]
         check.report(halo is not None and min(halo) >= HALO - 1e-6, f"macros: {name} halo {halo} (at least {HALO} um)")
         on_south = abs(box[1] - core[1]) < 1e-3
-        stacked = any(abs(box[1] - other[3] - 2 * HALO) < 1e-3 and other[0] < box[2] and box[0] < other[2]
+        # A stacked macro may stand up to one M4 pitch higher, which puts its pins on the tracks
+        stacked = any(-1e-3 < box[1] - other[3] - 2 * HALO < M4_PITCH + 1e-3 and other[0] < box[2] and box[0] < other[2]
                       for other_name, other in boxes.items() if other_name != name)
         check.report(on_south or stacked, f"macros: {name} stands in a column on the south edge")
         check.report(core[3] - box[3] - HALO >= NORTH_BAND,
