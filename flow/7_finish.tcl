@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # The constraints are read only once the extracted wires are in, as
 # sign-off reads them: the register that the port delays count from is
 # chosen then, nearest the mean clock arrival on those wires.
-read_db $results_dir/6_route.odb
+read_db $results_dir/6_eco.odb
 set block [ord::get_db_block]
 
 # Fill

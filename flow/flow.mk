@@ -70,10 +70,11 @@ doc/floorplan.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 
 # Clock tree, routing and the final layout
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 gds: $(FLOW_DIR)/6_final.gds
 
 # The final database, DEF and netlist, and the GDS that sign-off reads
@@ -82,10 +83,11 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 FLOW_CLOCKED := flow/corners.tcl $(FLOW_COMMON)
 $(eval $(call flow_stage,5_cts,flow/5_cts.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/4_place.odb))
 $(eval $(call flow_stage,6_route,flow/6_route.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/5_cts.odb))
+$(eval $(call flow_stage,6_eco,flow/6_eco.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/6_route.odb))
 
 # The finishing script writes the database under the name that sign-off
 # and the hand-off views use
-$(FLOW_DIR)/6_final.inputs: flow/7_finish.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/6_route.odb flow-inputs
+$(FLOW_DIR)/6_final.inputs: flow/7_finish.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/6_eco.odb flow-inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	@{ md5sum $(filter-out flow-inputs,$^); echo '$(PNR_RUN) $(FLOW_PLATFORM)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

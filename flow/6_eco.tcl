@@ -1,0 +1,122 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] corners.tcl]
+
+# Extracted wires first, then the constraints, as in the finishing stage
+read_db $results_dir/6_route.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+read_spef $results_dir/6_route.spef
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set figures [timing_figures]
+puts "routed: $figures"
+
+# Margins
+# Repair on global routes aims 5 ps above the hold limit, and detailed
+# routing has taken up to 8 ps of that back. Hold is brought to 4 ps again
+# here at both corners and in both scan_en states, and setup to 10 ps at
+# the slow corner. The finishing stage's figures have read within 3 ps of
+# sign-off's on this block.
+set hold_margin 4.0
+set setup_margin 10.0
+set hold_worst [expr {min([dict get $figures hold_wns_ss_ps], [dict get $figures hold_wns_ff_ps], \
+  [dict get $figures shift_hold_wns_ss_ps], [dict get $figures shift_hold_wns_ff_ps])}]
+set setup_worst [dict get $figures setup_wns_ss_ps]
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+if {$hold_worst >= $hold_margin && $setup_worst >= $setup_margin} {
+  puts "no endpoint below the margins, the routed database stands"
+  set edited 0
+} else {
+  set edited 1
+
+  # Pins of every net and place of every cell before the edits
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]]
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair
+  global_route -start_incremental
+  if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_hold $hold_margin
+  group_new_cells
+
+  # Only new and resized cells move
+  # The routed cells are locked while the new ones are legalized around
+  # them, so no routed net loses its pins.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # Wires of the nets whose pins changed or moved are routed again
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {iterm_name $iterm}]]
+    set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set before [expr {[dict exists $cells_before [$inst getName]] ? [dict get $cells_before [$inst getName]] : ""}]
+      if {$before eq "" || [lindex $before 0] ne [$inst getLocation] || [lindex $before 1] ne [[$inst getMaster] getName]} {
+        set moved 1
+      }
+    }
+    if {$moved && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched $moved
+  }
+  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets routed again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports_dir/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+save_stage 6_eco
+
+# Router violations and timing on extracted wires
+drt::check_drc -output_file $reports_dir/6_eco_drc_check.rpt
+set stream [open $reports_dir/6_eco_drc_check.rpt]
+set violations [regexp -all {violation type} [read $stream]]
+close $stream
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/6_eco.spef
+read_spef $results_dir/6_eco.spef
+set figures [timing_figures]
+puts "after the ECO: router violations $violations, $figures"
+set stream [open $reports_dir/6_eco.txt w]
+puts $stream "edited $edited"
+puts $stream "router_violations $violations"
+dict for {name value} $figures {
+  puts $stream "$name $value"
+}
+close $stream
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 > $reports_dir/6_eco_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 > $reports_dir/6_eco_hold.rpt
