@@ -12,7 +12,10 @@ PLACED_DEF ?= $(FLOW_DIR)/4_place.def
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tools/tools.mk
+-include tools/scan_shift.mk
+-include tools/four_state.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth equiv equiv-synth bench early ci signoff
@@ -33,19 +36,32 @@ early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 # Checks of every landing
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	$(MAKE) four-state four-state-bad
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad
 
-# Every level from a clean checkout to GDS, then the whole sign-off
+# Every level from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks, the hand-off views among them. Each runs even when
+# one before it failed, and the target fails if any did. SIGNOFF_FLAGS can
+# add --record.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-floorplan check-floorplan-bad check-layout scan-shift scan-shift-bad \
+  four-state four-state-netlist four-state-bad check-views check-views-bad
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) check-layout
-	signoff run -j 4 $(SIGNOFF_CONFIG)
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off command and every own check passed"
