@@ -21,12 +21,12 @@ if {$corner ni {SS FF}} {
 }
 
 # Libraries of the one corner
-set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
+set sram_masters {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro $macros {
+foreach macro $sram_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 set lib_dir $platform_dir/lib/NLDM
@@ -36,7 +36,7 @@ foreach vt {LVT SLVT} {
   }
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*]
-foreach macro $macros {
+foreach macro $sram_masters {
   read_liberty $lib_dir/$macro.lib
 }
 
@@ -80,6 +80,28 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend flops $entry
   }
 }
+# Macro clock pins that the Liberty marks as clocks but checks nothing
+# against, such as the register files' write clock, are counted too.
+set counted [lmap entry $srams {lindex $entry 0}]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {$master ni $sram_masters} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    set port [get_lib_pins -quiet $master/[get_property $pin lib_pin_name]]
+    if {$port eq "" || ![get_property $port is_clock] || [get_full_name $pin] in $counted} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      error "[get_full_name $pin] is not reached by a clock"
+    }
+    lappend srams [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $late]
+  }
+}
+
 if {![llength $flops] || ![llength $srams]} {
   error "found [llength $flops] flop and [llength $srams] SRAM clock pins"
 }
