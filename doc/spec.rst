@@ -869,11 +869,11 @@ repeated at RTL freeze.
 Targets and results
 -------------------
 
-The first three results are from the bench check of the sign-off command on
-the RTL at ``MISS_ENTRIES`` = 22, in which all 11 runs passed. The clock and
-cell figures are from the project's clock and cell checks on the routed
-database at ``MISS_ENTRIES`` = 22, as recorded in the run record Clock tree
-on the placed block. They are not yet sign-off results.
+All results are from the clean build of commit 387f25a, which the run
+record "RTL freeze and the first clean build" describes. The bench results
+are from the sign-off command's bench check on the RTL, the clock and cell
+figures from the project's clock and cell checks on the routed database,
+and the slack and IR drop from the sign-off command on the routed layout.
 
 ========================================= ======================== ============================
 Target                                    Limit                    Result
@@ -881,11 +881,13 @@ Target                                    Limit                    Result
 sustained hit bytes per cycle             at least 31.9            32 (``test=workload``)
 uncontended hit latency                   at most 7 cycles         7 (``test=latency``)
 mismatch flagged after checker output     at most 3 cycles         2 (``test=lockstep``)
-clock insertion to flops and SRAM pins    at most 350 ps           308.0 and 300.1 ps at SS
-skew at flops                             at most 80 ps            58.4 ps at SS, 33.0 ps at FF
-hold buffers                              under 10% of cell area   3.58%
-SLVT cells                                at most 35%              2.61%
-static IR drop                            at most 3% per rail      2.80% (estimate)
+setup slack at SS, both modes             at least 0               +31.7 ps
+hold slack at FF, both modes              at least 0               +2.0 ps
+clock insertion to flops and SRAM pins    at most 350 ps           279.1 and 274.2 ps at SS
+skew at flops                             at most 80 ps            45.6 ps at SS, 38.0 ps at FF
+hold buffers                              under 10% of cell area   2.87%
+SLVT cells                                at most 35%              0.98%
+static IR drop                            at most 3% per rail      2.80% VDD, 2.52% VSS (estimate)
 ========================================= ======================== ============================
 
 Verification

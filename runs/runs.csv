@@ -10,3 +10,7 @@ route_macros_on_tracks,runs/04_route.rst,MISS_ENTRIES=16,final and GDS,37.5,0.0,
 signoff_full,runs/05_signoff.rst,MISS_ENTRIES=22,whole sign-off,18.1,0.0,2.4,2,0,9413.5,SIGNOFF FAIL: electrical (scan_en slew) gatesim mutants record
 signoff_scan_repeaters,runs/05_signoff.rst,MISS_ENTRIES=22,"sign-off timing,layout,logic,decks",19.6,0.0,4.8,2,0,9445.1,FAIL: electrical (12 scan_en pins at 334.6 ps)
 signoff_scan_tree_upsized,runs/05_signoff.rst,MISS_ENTRIES=22,"sign-off timing,layout,logic,decks",40.8,0.0,8.2,5,0,9595.9,SIGNOFF PARTIAL: 21 checks pass; bench gatesim mutants record not run
+signoff_whole_record,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,40.8,0.0,8.2,5,0,9595.9,SIGNOFF FAIL: record only (a stale pending row); 28 checks pass
+rebuilt_before_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,detailed route,23.0,0.0,-0.0,5,0,9495.5,tag files on track at floorplan; scan_en tree in the scan stage; flow extraction
+rebuilt_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,final and GDS,22.0,0.0,4.1,5,0,9504.4,ECO stage: 19 hold buffers; sign-off setup +31.7 hold +2.0 ps; insertion 279.1 ps
+clean_build_387f25a,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,31.7,0.0,2.0,5,0,9504.4,make signoff from a clean clone; SIGNOFF FAIL: record only (stale pending row); own checks pass
