@@ -869,8 +869,9 @@ repeated at RTL freeze.
 Targets and results
 -------------------
 
-All results are from the clean build of commit 387f25a, which the run
-record "RTL freeze and the first clean build" describes. The bench results
+All results are from the clean build of commit 77d5d09, which ended in
+SIGNOFF PASS, as the run record "RTL freeze and the first clean build"
+describes. The bench results
 are from the sign-off command's bench check on the RTL, the clock and cell
 figures from the project's clock and cell checks on the routed database,
 and the slack and IR drop from the sign-off command on the routed layout.

@@ -101,8 +101,22 @@ command draws them. While the sign-off ran, a make call from the working
 checkout rebuilt the clone's flow folder; the final DEF came out with the
 same checksum, and the GDS was not rewritten.
 
-The pending list is now empty, and the next whole run is the one that
-decides sign-off.
+Sign-off
+--------
+
+With the pending list empty and ``runs/signoff.csv`` committed, ``make
+signoff`` ran again in a fresh clone of commit 77d5d09, beside the working
+checkout so that the lock was compared. It rebuilt the same layout, every
+own check and its bad case passed, and the sign-off command gave::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS tegmine_tl1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff: the sign-off command and every own check passed
+
+The run took 67 minutes, 7 of them in synthesis and the flow. Its figures
+equal those above.
 
 .. image:: 06_final.png
    :width: 600

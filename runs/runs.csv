@@ -14,3 +14,4 @@ signoff_whole_record,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-o
 rebuilt_before_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,detailed route,23.0,0.0,-0.0,5,0,9495.5,tag files on track at floorplan; scan_en tree in the scan stage; flow extraction
 rebuilt_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,final and GDS,22.0,0.0,4.1,5,0,9504.4,ECO stage: 19 hold buffers; sign-off setup +31.7 hold +2.0 ps; insertion 279.1 ps
 clean_build_387f25a,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,31.7,0.0,2.0,5,0,9504.4,make signoff from a clean clone; SIGNOFF FAIL: record only (stale pending row); own checks pass
+clean_build_77d5d09,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,31.7,0.0,2.0,5,0,9504.4,make signoff from a clean clone; SIGNOFF PASS (29 checks) and every own check passes
