@@ -77,3 +77,11 @@ max = 7
 [[goal]]
 figure = "bench_mismatch_flag_cycles"
 max = 3
+
+# outline, fixed at RTL freeze: 53% of the frozen netlist's cells after scan
+# insertion and its macros (22,352 um2) is a 42,174 um2 core; a 4:1 die
+# around it with a ring of about 2 um is 44,350 to 44,600 um2 as rows and
+# sites round
+[[goal]]
+figure = "die_area_um2"
+max = 44600
