@@ -33,6 +33,9 @@ read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Worst paths, then the model
+# The writer derates the checks but not the clock-to-output delays, which
+# scripts/derate_model.py scales afterwards.
 report_checks -path_delay max -group_path_count 3 -digits 1 > $reports_dir/model_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports_dir/model_${corner}_hold.rpt
-write_timing_model -library_name ${top}_$corner -cell_name $top $results_dir/${top}_$corner.lib
+file mkdir [file dirname $::env(VIEW_MODEL)]
+write_timing_model -library_name ${top}_$corner -cell_name $top $::env(VIEW_MODEL)
