@@ -44,14 +44,16 @@ foreach inst [$block getInsts] {
 
 # Outline
 # Fixed at RTL freeze. The frozen netlist has 8,775.8 um2 of cells after the
-# scan-flop swap and 13,576.6 um2 of macros, which at 53% and 4:1 give 380
-# rows and 7,612 sites. The margin to the die is a multiple of both the row
-# height and the M4 pitch, so macro pins on the core's south edge sit on M4
-# tracks.
+# scan-flop swap and 13,576.6 um2 of macros, which at 53% need a 42,174 um2
+# core. The die, not the core, is 4:1, so with a ring of m the core is
+# (4h + 6m) wide and h high. With m = 2.16 um that gives h = 101.1 um, and
+# 374 rows and 7,720 sites (416.88 x 100.98 um, 53.1%) make the die 421.2 x
+# 105.3 um, exactly 4:1. The ring is a multiple of both the row height and
+# the M4 pitch, so macro pins on the core's south edge sit on M4 tracks.
 set utilization 0.53
 set aspect 4.0
-set rows 380
-set sites 7612
+set rows 374
+set sites 7720
 set margin 2.16
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]

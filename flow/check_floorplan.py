@@ -14,8 +14,8 @@ UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 4.0
 # Die fixed at RTL freeze, in um
-FROZEN_DIE = (415.368, 106.92)
-ASPECT_TOLERANCE = 0.02
+FROZEN_DIE = (421.2, 105.3)
+SITE_WIDTH = 0.054
 COPY_SEPARATION = 10.0
 HALO = 2.0
 NARROW_CHANNEL = 10.0
@@ -191,8 +191,13 @@ def check_utilization(check, floorplan, masters):
     height = floorplan.die[3] - floorplan.die[1]
     check.report(abs(width - FROZEN_DIE[0]) < 1e-6 and abs(height - FROZEN_DIE[1]) < 1e-6,
                  f"floorplan: die {width:.3f} x {height:.3f} um (fixed at RTL freeze: {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um)")
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    check.report(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT, f"floorplan: aspect ratio {aspect:.3f} (target {ASPECT})")
+    # The die's width may miss four times its height by what one row and
+    # one site of rounding allow.
+    shortfall = abs(width - ASPECT * height)
+    allowed = ASPECT * ROW_HEIGHT + SITE_WIDTH
+    check.report(shortfall <= allowed + 1e-6,
+                 f"floorplan: die aspect ratio {width / height:.4f}, width {shortfall:.3f} um off {ASPECT:.0f} x height "
+                 f"(target {ASPECT}, within {allowed:.3f} um)")
 
 
 def region_of(name, placed):

@@ -50,12 +50,23 @@ FLOW_CHECK = python3 flow/check_floorplan.py --lef-dir $(FLOW_PLATFORM)/lef --fl
 check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/4_place.def
 	$(FLOW_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/4_place.def
 
-# The same check must fail on a layout that breaks the targets
-check-floorplan-bad:
+# The same check must fail on a layout that breaks the targets, and on this
+# floorplan drawn on the earlier 3.885:1 die
+OLD_DIE = build/pd/old_die.def
+
+check-floorplan-bad: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/4_place.def
 	@if $(FLOW_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; then \
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: the check failed, as it must"; \
+	fi
+	@mkdir -p $(dir $(OLD_DIE))
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 415368 106920 ) ;/' $< > $(OLD_DIE)
+	@$(FLOW_CHECK) --floorplan $(OLD_DIE) --placed $(FLOW_DIR)/4_place.def > $(OLD_DIE:.def=.log); \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  floorplan: die aspect ratio" $(OLD_DIE:.def=.log); then \
+	  echo "check-floorplan-bad: the check failed on the 415.368 x 106.92 um die, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on the 415.368 x 106.92 um die"; exit 1; \
 	fi
 
 # Placed layout picture, drawn by OpenROAD's viewer from the DEF
