@@ -14,13 +14,19 @@ set figures [timing_figures]
 puts "routed: $figures"
 
 # Margins
-# Repair on global routes aims 5 ps above the hold limit, and detailed
-# routing has taken up to 8 ps of that back. Hold is brought to 4 ps again
-# here at both corners and in both scan_en states, and setup to 10 ps at
-# the slow corner. The finishing stage's figures have read within 3 ps of
-# sign-off's on this block.
-set hold_margin 4.0
-set setup_margin 10.0
+# Sign-off must keep 5 ps of hold and 10 ps of setup. The flow's extraction
+# and sign-off's differ, so the stage aims at those margins plus what the
+# flow reads better than sign-off, measured on the clean build of 77d5d09:
+# FF hold 4.1 ps here against 2.0 ps at sign-off on the same path (sign-off
+# clocks the capturing flop 2 ps later), and SS setup 22.0 ps here against
+# 31.7 ps. Where the flow reads worse, no credit is taken.
+set signoff_hold_margin 5.0
+set signoff_setup_margin 10.0
+set hold_flow_optimism 2.1
+set setup_flow_optimism -9.7
+set hold_margin [expr {$signoff_hold_margin + max(0.0, $hold_flow_optimism)}]
+set setup_margin [expr {$signoff_setup_margin + max(0.0, $setup_flow_optimism)}]
+puts [format "ECO margins: hold %.1f ps, setup %.1f ps" $hold_margin $setup_margin]
 set hold_worst [expr {min([dict get $figures hold_wns_ss_ps], [dict get $figures hold_wns_ff_ps], \
   [dict get $figures shift_hold_wns_ss_ps], [dict get $figures shift_hold_wns_ff_ps])}]
 set setup_worst [dict get $figures setup_wns_ss_ps]

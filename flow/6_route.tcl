@@ -43,9 +43,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
+# Hold is repaired with 8 ps in hand. Detailed routing has taken up to 8 ps
+# of it back, and the ECO stage then needs only a few buffers to reach its
+# margin.
 global_route -start_incremental
 repair_timing -setup
-repair_hold 5
+repair_hold 8
 group_new_cells
 detailed_placement
 set congestion $reports_dir/6_route_congestion_repaired.rpt
