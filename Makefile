@@ -63,5 +63,23 @@ signoff:
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(MAKE) worst-paths || failed="$$failed worst-paths"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off command and every own check passed"
+
+# Five worst setup paths at SS and hold paths at FF of the sign-off run,
+# timed again with its layout and parasitics so that wire delay shows
+SIGNOFF_RUN ?= build/signoff/tegmine_tl1
+WORST_PATHS = build/signoff/worst_paths
+
+.PHONY: worst-paths
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS)
+	@for corner in SS FF; do \
+	  SIGNOFF_RUN=$(SIGNOFF_RUN) PATH_CORNER=$$corner PATH_SDC=constraints/func.sdc PATH_REPORT=$(WORST_PATHS)/$$corner.rpt \
+	    openroad -no_splash -exit scripts/worst_paths.tcl > $(WORST_PATHS)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(WORST_PATHS)/$$corner.log; exit 1; }; \
+	  python3 scripts/path_table.py --unit ps $(WORST_PATHS)/$$corner.rpt > $(WORST_PATHS)/$$corner.csv || exit 1; \
+	  echo "worst paths, func $$corner:"; cat $(WORST_PATHS)/$$corner.csv; \
+	done
