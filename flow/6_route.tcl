@@ -49,6 +49,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_hold 8
+pad_hold_misses 8
 group_new_cells
 detailed_placement
 set congestion $reports_dir/6_route_congestion_repaired.rpt

@@ -52,3 +52,37 @@ proc timing_figures {} {
   set_case_analysis 0 [get_ports scan_en]
   return $figures
 }
+
+# Hold misses that the repair leaves
+# On global routes the hold repair has stopped short of a few SRAM write
+# data pins, reporting no room in the rows for its cells, while the rows
+# beside the pins were nearly empty. Each load pin that still misses the
+# margin, at either corner and in either scan_en state, gets one buffer in
+# front of it, placed at the pin. Only ends with 100 ps of setup slack or
+# more are padded, so no setup path is put at risk.
+proc pad_hold_misses {margin} {
+  set padded {}
+  foreach shift {1 0} {
+    set_case_analysis $shift [get_ports scan_en]
+    foreach corner {ff ss} {
+      foreach path [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1] {
+        if {[get_property $path slack] >= $margin} {
+          break
+        }
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {$name in $padded || [get_property $pin is_port] || [get_property $pin slack_max] < 100.0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad \
+          -location [list [microns [$box xMin]] [microns [$box yMin]]]
+        lappend padded $name
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "hold pads: [llength $padded] load pins"
+  return [llength $padded]
+}
