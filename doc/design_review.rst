@@ -5,17 +5,18 @@ The plan of Tegmine-TL1 was reviewed against the requirements before design
 work began. Concrete cases were worked through it in three classes, ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B), and only
 faults shown by a failing case were kept. A second review of the revised
-plan found three more cases (R1 to R3). Every fix below is part of the
-Tegmine-TL1 specification or the Tegmine-TL1 interface, and is described as
-the RTL was built. Figures in the failing cases of the B rows are estimates
-from the ASAP7 Liberty files and the platform's RC values.
+plan found three more cases (R1 to R3), and a review after the RTL freeze
+found one more (L6), whose fix changed the frozen RTL. Every fix below is
+part of the Tegmine-TL1 specification or the Tegmine-TL1 interface, and is
+described as the RTL was built. Figures in the failing cases of the B rows
+are estimates from the ASAP7 Liberty files and the platform's RC values.
 
 The last column names the test or run that covers each finding. Bench runs
 are named by their test (bench run ``test=NAME``), and ``test=directed``
 holds the cases written for O1, O3, O4 and R2. In the bench check of the
-sign-off command on the RTL at ``MISS_ENTRIES`` = 22, all 11 bench runs
-passed, so every finding covered by a bench run has passed its test on the
-RTL. Runs that have not been made say so.
+sign-off command on the RTL changed for L6, at ``MISS_ENTRIES`` = 22, all 12
+bench runs passed, so every finding covered by a bench run has passed its
+test on the RTL. Runs that have not been made say so.
 
 .. list-table::
    :header-rows: 1
@@ -113,10 +114,11 @@ RTL. Runs that have not been made say so.
        and a corrupt word reaches the texture unit unreported.
      - serious
      - Each copy has a four-entry event queue that sends uncorrectable events
-       first and counts lost events in its status. An event that finds the
-       queue full is lost and counted even when it is uncorrectable.
+       first and counts lost events in its status. An uncorrectable event
+       that finds the queue full displaces a waiting corrected one, or else is
+       reported by a loss report (L6).
      - bench run ``test=ecc_tag`` (the two errors lined up at eight offsets,
-       expecting two level 2 reports, or one and a lost count of one)
+       expecting two level 2 reports)
    * - L5
      - The comparator injection test leaves the mismatch flag set until
        reset, so a real mismatch after the test is never reported.
@@ -126,6 +128,27 @@ RTL. Runs that have not been made say so.
      - bench run ``test=lockstep`` (an injection on every group but the miss
        payload, 100 cycles apart without a reset, each flagged within 3
        cycles) printed ``FIGURE mismatch_flag_cycles 2``
+   * - L6
+     - The safety island holds ``fault_ready`` low while a report waits, and
+       one copy raises four corrected events and then an uncorrectable one.
+       The four fill the copy's event queue, so the uncorrectable event is
+       dropped and only counted in the lost count of the status, which the
+       island never reads.
+     - serious
+     - An uncorrectable event that finds no free place displaces the newest
+       waiting corrected event, which is counted as lost. When only level 2
+       entries wait, it is lost and sets the copy's loss flag, and the copy
+       then queues one loss report (level 2, syndrome bit 0 set) at the next
+       free place. This changed the RTL after the freeze, and the outline
+       stays as frozen.
+     - bench run ``test=event_loss`` (directed cases in each copy alone: the
+       failing case, a full queue of uncorrectable events with one more
+       arriving, normal reporting afterwards, masked events, a random burst,
+       the lost count's saturation and two uncorrectable arrivals in one
+       cycle). On the frozen RTL it failed with ``main copy, uncorrectable
+       event behind a full queue: reports (level/syndrome) 3/08 1/10 1/10
+       1/10 1/10 1/40, expected 3/08 1/10 1/10 2/38 1/10 1/10``, and on the
+       changed RTL it passes
    * - B1
      - The tree builder does not balance gated branches on listed tap nets,
        and the first plan gated more than 110 register groups. A gated port

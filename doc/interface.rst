@@ -270,12 +270,17 @@ Bits       Field                           Compared
 159 to 144 uncorrectable data errors       no
 175 to 160 corrected tag errors            no
 191 to 176 uncorrectable tag errors        no
-199 to 192 lost error events               no
+199 to 192 lost error events (see below)   no
 255 to 200 zero                            no
 ========== =============================== =========
 
 The counts include every event raised up to some cycle between the status
-read's transfer and its response; the exact cycle is free.
+read's transfer and its response; the exact cycle is free. The lost count
+takes every event that the main copy's event queue lost (see Fault
+reports), corrected events displaced by uncorrectable ones included. Masked
+events and loss reports are not counted. Because the safety island does not
+read this count, an uncorrectable event lost from the queue is also
+reported by a loss report.
 
 Errors and their handling
 -------------------------
@@ -315,19 +320,42 @@ Fault reports
 1, 2             [7] copy (0 main, 1 checker), [6] source (0 data, 1 tag), [5] data bank
                  or tag macro (ways 0-1 in macro 0, ways 2-3 in macro 1), [4:3] word of the
                  bank row or way of the set, [2:0] zero
+2 (loss report)  [7] copy, [6:1] zero, [0] one: that copy lost one or more uncorrectable
+                 events since its previous loss report
 3                one bit a compared group that differed: [0] request ready, [1] response
                  valid, [2] response ID, [3] response data, [4] miss valid, [5] miss address
                  and ID, [6] fill ready, [7] zero
 ================ ======================================================================
 
-The copies send their error events to the fault reporter separately. Each
-copy queues up to four events, uncorrectable ones first, and counts an event
-that finds its queue full as lost, whatever its level. One access raises at
-most one event, for its worst error, so the counters count events rather
-than bits. An event already presented by a copy leaves ahead of a newer,
-more severe event of the same copy. The reporter presents one report at a
-time: level 3 first, then level 2, then level 1, oldest first within a level,
-and the main copy's event before the checker's when both arrive in one cycle.
+The copies send their error events to the fault reporter separately. One
+access raises at most one event, for its worst error, so the counters count
+events rather than bits. Each copy queues up to four events, in its port
+register and three waiting places. The oldest waiting level 2 entry goes
+first, or else the oldest entry, and an event already in the port register
+leaves ahead of a newer, more severe event of the same copy. The events of
+one cycle arrive uncorrectable first, then data before tag, and each takes
+a free waiting place if there is one. A place is free in a cycle if it was
+empty at the start of that cycle. An arrival that finds no free place is
+handled as follows:
+
+* An uncorrectable event displaces the newest waiting corrected event,
+  which is lost, and becomes the newest entry.
+* An uncorrectable event that finds only level 2 entries waiting
+  (uncorrectable events and loss reports) is lost and sets the copy's loss
+  flag.
+* A corrected event is lost.
+
+While its loss flag is set, a copy queues one loss report in the first
+cycle in which a waiting place is free, ahead of the events arriving in
+that cycle, and clears the flag. A loss in the same cycle sets it again.
+The loss report is a level 2 entry, presented like any other and never
+lost, and it stands for every uncorrectable event lost since the previous
+one. Reset clears the flag. A masked event is neither queued nor counted
+as lost.
+
+The reporter presents one report at a time: level 3 first, then level 2,
+then level 1, oldest first within a level, and the main copy's event before
+the checker's when both arrive in one cycle.
 ``fault_valid`` is low for at least one cycle between two reports of level
 1 or 2, so such reports leave at most one every two cycles.
 
@@ -398,8 +426,8 @@ the outcome is as follows.
   not make the copies part.
 * A configuration write among reads: it takes effect for requests after it
   and not for requests before it.
-* Several error events in one cycle: each is queued; one that finds the
-  queue full is counted as lost.
+* Several error events in one cycle: they are queued uncorrectable first,
+  then data before tag, by the rule under Fault reports.
 * A mismatch while an error report waits: the mismatch is reported first.
 
 Scan

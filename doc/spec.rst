@@ -317,7 +317,7 @@ order queue               ``QUEUE_DEPTH`` = 2 x ``MISS_ENTRIES`` entries
 response                  2 stages in flight, FIFO of 4 (the port register and 3 gated
                           entries), 4 credits counted from issue to transfer
 status snapshot FIFO      2 entries (interval, mask, reserved count)
-event queue               4 (the port register and 3 waiting)
+event queue               4 (the port register and 3 waiting), and the loss flag
 clock gates               20 a copy, 4 on each bank read register (one a 72-bit word) and 4
                           on each response FIFO entry (one a 64-bit word)
 ========================= ===================================================================
@@ -368,15 +368,58 @@ read (a request or a scrub, from the common corrector) and one from a tag
 operation at compare. They are registered and queued uncorrectable first,
 then data before tag.
 
-The event queue holds the event port register and three waiting events. The
-event presented next is the oldest waiting uncorrectable one, or else the
-oldest. An event that finds the three waiting places full is lost and
-counted as lost, whether it is corrected or uncorrectable. Events pass the
-copy's fault mask before they are queued. A masked event is counted in the
-error counters, but it is neither queued nor counted as lost. The counters
-count events, one an access, and stop at their largest value. Each copy
-sends its events (level and syndrome, with syndrome bit 7 taken from its
-``is_checker`` pin) to the fault reporter on a valid/ready stream of its own.
+The event queue holds the event port register and three waiting places.
+Events pass the copy's fault mask before they are queued. A masked event is
+counted in the error counters, but it is neither queued nor counted as
+lost. The counters count events, one an access, and stop at their largest
+value. Each copy sends its events (level and syndrome, with syndrome bit 7
+taken from its ``is_checker`` pin) to the fault reporter on a valid/ready
+stream of its own. When the port register is empty or being taken, the
+oldest waiting level 2 entry moves into it, or else the oldest waiting
+entry.
+
+A waiting place is free in a cycle if it was empty at the start of that
+cycle, so a place that an entry leaves for the port register is free from
+the next cycle on. Each arrival takes a free place if there is one. An
+arrival that finds none is handled by its level:
+
+* An uncorrectable event displaces the newest waiting corrected event and
+  becomes the newest entry. The displaced event is lost and counted as lost.
+* An uncorrectable event that finds only level 2 entries waiting
+  (uncorrectable events and loss reports) is lost, counted as lost, and
+  sets the copy's loss flag.
+* A corrected event is lost and counted as lost.
+
+The safety island never reads the lost count, so the loss flag makes sure
+that it still hears of a lost uncorrectable event. While the flag is set,
+the copy queues one loss report in the first cycle that has a free place,
+ahead of that cycle's arrivals, and clears the flag. A loss in the same
+cycle sets it again. The loss report is a level 2 entry whose syndrome has
+bit 7 from ``is_checker``, bits 6 to 1 zero and bit 0 one, which no ECC
+event has. One loss report stands for every uncorrectable event lost since
+the previous one. It is presented like any other level 2 entry and is never
+displaced or lost. Reset clears the flag.
+
+Every arrival that finds no free place loses exactly one event, itself or
+the corrected event it displaces, so the lost count rises by one for each
+such arrival. Because ``event_ready`` arrives late from the fault reporter,
+the next state of the waiting places is worked out both with and without
+the presented entry leaving, and ``event_ready`` only selects between the
+two.
+
+As an example, the safety island holds ``fault_ready`` low while the fault
+reporter's own report register holds a report that it has not taken. The
+main copy then raises corrected events C1 to C4 and an uncorrectable event
+U, one a cycle. C1 moves into the port register and C2 to C4 fill the
+waiting places. U finds no free place and displaces C4, which is counted as
+lost, so C2, C3 and U wait. Once ``fault_ready`` rises, the island sees the
+held report, C1, U, C2 and C3, and the lost count is 1. Had C2 to C4 been
+uncorrectable, U would have been lost and set the loss flag. C2 moves into
+the port register when C1 is taken, and in the next cycle the loss report
+takes the free place behind C3 and C4. The island then sees the held
+report, C1, C2, C3, C4 and the loss report. Note that with the report
+register empty, C1 moves on into it, and all five events wait without a
+loss.
 
 A tag error is reported by every operation that reads its set and acts, that
 is, reads that leave compare, completions, invalidations and scrubs that are
@@ -426,14 +469,13 @@ The RTL as built has these weaknesses.
 * A tag error that stays in the macro is reported on every lookup of its
   set until the word is rewritten, and every report is counted. One flipped
   tag bit can give many level 1 reports before the scrubber reaches it.
-* An uncorrectable event that finds the event queue full is lost and
-  counted, like a corrected one. A waiting corrected event is not displaced
-  for it.
 * One access raises at most one event. A second error found by the same
   read or tag operation is neither reported nor counted.
 * An event already in a copy's event port register is held there until it is
   taken. A corrected event presented there therefore leaves ahead of a newer
   uncorrectable event of the same copy.
+* A loss report names only the copy. How many uncorrectable events were lost,
+  and their syndromes, are not reported.
 * Only one invalidation can wait. A second uncorrectable data read in that
   time is reported, but its line stays valid until a later read finds the
   error again with no invalidation waiting.
@@ -726,12 +768,15 @@ give.
 Floorplan
 ---------
 
-The outline is 4:1 and was fixed at RTL freeze from 53% utilization,
-counting standard cells after the scan-flop swap and macros over the core.
-The figures come from the synthesized netlist of the frozen RTL, as the
-floorplan run reads it. The floorplan script holds the resulting rows and
-sites as constants, and the floorplan check holds the placed design to
-53% within half a point.
+The die is 4:1 and was fixed at RTL freeze from 53% utilization, counting
+standard cells after the scan-flop swap and macros over the core. The
+figures come from the synthesized netlist of the frozen RTL, as the
+floorplan run reads it. The aspect ratio applies to the die, which is the
+outline that an integrator places (the abstract's size), so the core inside
+a ring of m on each side is (4h + 6m) wide for a core height h. The
+floorplan script holds the resulting rows and sites as constants, and the
+floorplan check holds the placed design to 53% within half a point and the
+die to 4:1 within one row and one site.
 
 ========================== ================================================= ==============
 Item                       Derivation                                        Value
@@ -739,22 +784,29 @@ Item                       Derivation                                        Val
 standard cells             after the scan-flop swap                          8,775.8 um2
 macros                     LEF outlines of the 16 macros                     13,576.6 um2
 core area                  22,352.4 um2 / 0.53                               42,174 um2
-core height                sqrt(42,174 / 4) = 102.68 um, 380 rows            102.60 um
-core width                 42,174 um2 / 102.60 um, 7,612 sites               411.048 um
-utilization reached        22,352.4 / (411.048 x 102.60)                     53.00%
-die                        core and a 2.16 um margin on each side            415.368 x 106.92 um
-die area                                                                     44,411 um2
-north band                 102.60 - 84 (tallest macro) - 2 (halo)            16.60 um
+ring                       8 rows, and 45 M4 pitches                         2.16 um
+core height h              root of h (4h + 12.96) = 42,174, 101.07 um,
+                           374 rows                                          100.98 um
+core width                 4h + 6 x 2.16, 7,720 sites                        416.88 um
+utilization reached        22,352.4 / (416.88 x 100.98)                      53.10%
+die                        core and the ring on each side                    421.2 x 105.3 um
+die aspect ratio           421.2 / 105.3                                     4.000
+die area                                                                     44,352 um2
+north band                 100.98 - 84 (tallest macro) - 2 (halo)            14.98 um
 ========================== ================================================= ==============
 
-The margin is a multiple of both the row height and the M4 pitch, so the
-macro pins on the south edge of the core sit on M4 tracks.
+The ring is a multiple of both the row height and the M4 pitch, so the
+macro pins on the south edge of the core sit on M4 tracks. Rounding to 375
+rows would give 52.82% and 44,580 um2, so 374 rows come nearer 53%. The
+first outline, 415.368 x 106.92 um, made the core 4:1 and left the die at
+3.885:1, and was replaced for that reason.
 
 Along x the core holds the main region in the west, the lockstep band, and
 the checker region in the east. The band holds the delay stages, comparator,
 fault reporter and reset. Their 670 um2 of cells at 60% over the core
 height need 10.9 um. The copies must stand at least 10 um apart, and the
-band is 14.04 um wide (260 sites). Each copy region is then 198.50 um wide. Each copy's cells and
+band is 14.04 um wide (260 sites). Each copy region is then 201.42 um wide.
+Each copy's cells and
 macros are placed in an inclusive region for that copy, and buffers that the
 flow adds on a copy's nets join that copy's region. The checker is the
 mirror image of the main copy, so both control channels face the band and
@@ -780,8 +832,8 @@ data macro, inner bank                      16.72
 halos of two macros back to back            4
 tag macros, one above the other             8.36
 halo                                        2
-control channel                             68.44
-one copy                                    198.50
+control channel                             71.36
+one copy                                    201.42
 =========================================== ==========
 
 Each bank's two data macros face the bank channel between them, which holds
@@ -919,6 +971,10 @@ Run                       Cases
                           reset in between, re-arm, a mismatch over a waiting report,
                           ``FIGURE mismatch_flag_cycles``
 ``test=directed``         the cases of findings O1, O3, O4 and R2 of the Tegmine-TL1 design review
+``test=event_loss``       the event queue of each copy alone with ``fault_ready`` held low, the
+                          case of finding L6 of the Tegmine-TL1 design review, a loss report,
+                          normal reporting afterwards, masked events, a random burst, the lost
+                          count's saturation and two uncorrectable arrivals in one cycle
 ========================= ==========================================================================
 
 Mutation testing by the sign-off command caught 25 of 30 mutants over all
@@ -989,3 +1045,15 @@ outline above was fixed from that netlist, and its die area of 44,411 um2
 is now a goal of the block. A later change to the RTL needs a reason from
 a report, a review or a failing test, and is recorded with it in
 ``runs/``.
+
+The event queue rule under Events was changed after the freeze, for finding
+L6 of the Tegmine-TL1 design review. Before the change, an uncorrectable
+event that found the waiting places full was lost and only counted, like a
+corrected one, and the safety island did not hear of it. The change adds
+four flops and their logic to each copy, and the outline stays as frozen. A
+synthesis run of the changed RTL with the project's synthesis script gave
+52,936 cells, 12,715 of them registers, and 21,175.0 um2, against 52,752,
+12,707 and 21,150.2 um2 for the frozen RTL, and synthesis's estimate of
+the layout met the clock with 26 ps to spare (9 ps for the frozen RTL). The
+layout and the results under Targets and results have not been repeated
+with the change.

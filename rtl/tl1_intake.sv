@@ -270,21 +270,43 @@ module tl1_intake
   // Waiting events behind the port register, oldest first
   logic [2:0]      waiting_valid;
   logic [2:0]      waiting_uncorrectable;
+  logic [2:0]      waiting_loss;
   logic [2:0][3:0] waiting_syndrome;
+
+  // The island never reads the lost count, so an uncorrectable event lost behind a queue of level
+  // 2 entries sets this flag, and the flag queues one loss report at the next free place.
+  logic            loss_pending;
+  logic            report_loss;
+  logic            dropped;
 
   logic [1:0]      arriving;
   logic [1:0]      arriving_count;
   logic [1:0]      ordered_uncorrectable;
   logic [1:0][3:0] ordered_syndrome;
   logic [1:0]      room;
+  logic [1:0]      spare;
   logic [1:0]      kept;
+  logic [1:0]      arriving_uncorrectable;
+  logic [1:0]      overflow;
   logic            port_free;
   logic            present;
   logic [1:0]      pick;
   logic [2:0]      next_valid;
   logic [2:0]      next_uncorrectable;
+  logic [2:0]      next_loss;
   logic [2:0][3:0] next_syndrome;
-  logic [1:0]      fill_index;
+
+  // Next state with the presented event left in place (0) or taken out (1)
+  logic [1:0][2:0]      option_valid;
+  logic [1:0][2:0]      option_uncorrectable;
+  logic [1:0][2:0]      option_loss;
+  logic [1:0][2:0][3:0] option_syndrome;
+  logic [1:0]           option_dropped;
+  logic [2:0]           leaving;
+  logic [1:0]           admitted;
+  logic                 displace;
+  logic [1:0]           victim;
+  logic [1:0]           fill_index;
 
   always_comb begin
     // Unmasked arrivals, uncorrectable ones first
@@ -303,12 +325,26 @@ module tl1_intake
         end
       end
     end
-    room = 2'd3 - (2'(waiting_valid[0]) + 2'(waiting_valid[1]) + 2'(waiting_valid[2]));
-    kept = (arriving_count < room) ? arriving_count : room;
 
-    // Next report: the oldest uncorrectable event, else the oldest
-    port_free = !event_valid || event_ready;
-    present = port_free && waiting_valid[0];
+    // Free places (the valid bits always form a prefix)
+    if (waiting_valid[2]) begin
+      room = 2'd0;
+    end else if (waiting_valid[1]) begin
+      room = 2'd1;
+    end else if (waiting_valid[0]) begin
+      room = 2'd2;
+    end else begin
+      room = 2'd3;
+    end
+
+    // The loss report goes ahead of the arrivals
+    report_loss = loss_pending && room != 2'd0;
+    spare = room - 2'(report_loss);
+    kept = (arriving_count < spare) ? arriving_count : spare;
+    arriving_uncorrectable = 2'(ordered_uncorrectable[0]) + 2'(ordered_uncorrectable[1]);
+    overflow = (arriving_uncorrectable > spare) ? arriving_uncorrectable - spare : 2'd0;
+
+    // Next report: the oldest level 2 entry, else the oldest
     if (waiting_valid[0] && waiting_uncorrectable[0]) begin
       pick = 2'd0;
     end else if (waiting_valid[1] && waiting_uncorrectable[1]) begin
@@ -319,40 +355,94 @@ module tl1_intake
       pick = 2'd0;
     end
 
-    // Remove the presented event, then append the arrivals that fit
-    next_valid = waiting_valid;
-    next_uncorrectable = waiting_uncorrectable;
-    next_syndrome = waiting_syndrome;
-    if (present) begin
+    // Both outcomes are worked out ahead, because event_ready arrives late from the fault
+    // reporter and should only choose between them.
+    displace = 1'b0;
+    victim = '0;
+    for (int taken = 0; taken < 2; taken++) begin
+      // Entries that leave: the presented one, and the newest corrected ones for the
+      // uncorrectable arrivals without a free place
+      leaving = '0;
+      if (taken == 1) begin
+        leaving[pick] = 1'b1;
+      end
+      admitted = kept;
+      option_dropped[taken] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (2'(k) < overflow) begin
+          displace = 1'b0;
+          victim = '0;
+          for (int i = 0; i < 3; i++) begin
+            if (waiting_valid[i] && !waiting_uncorrectable[i] && !leaving[i]) begin
+              displace = 1'b1;
+              victim = 2'(i);
+            end
+          end
+          if (displace) begin
+            leaving[victim] = 1'b1;
+            admitted = admitted + 2'd1;
+          end else begin
+            option_dropped[taken] = 1'b1;
+          end
+        end
+      end
+
+      // Entries that stay, then the loss report and the admitted arrivals
+      option_valid[taken] = '0;
+      option_uncorrectable[taken] = '0;
+      option_loss[taken] = '0;
+      option_syndrome[taken] = '0;
+      fill_index = '0;
       for (int i = 0; i < 3; i++) begin
-        if (i >= int'(pick)) begin
-          next_valid[i] = (i < 2) ? waiting_valid[i + 1] : 1'b0;
-          next_uncorrectable[i] = (i < 2) ? waiting_uncorrectable[i + 1] : 1'b0;
-          next_syndrome[i] = (i < 2) ? waiting_syndrome[i + 1] : '0;
+        if (waiting_valid[i] && !leaving[i]) begin
+          option_valid[taken][fill_index] = 1'b1;
+          option_uncorrectable[taken][fill_index] = waiting_uncorrectable[i];
+          option_loss[taken][fill_index] = waiting_loss[i];
+          option_syndrome[taken][fill_index] = waiting_syndrome[i];
+          fill_index = fill_index + 2'd1;
+        end
+      end
+      if (report_loss) begin
+        option_valid[taken][fill_index] = 1'b1;
+        option_uncorrectable[taken][fill_index] = 1'b1;
+        option_loss[taken][fill_index] = 1'b1;
+        fill_index = fill_index + 2'd1;
+      end
+      for (int j = 0; j < 2; j++) begin
+        if (2'(j) < admitted) begin
+          option_valid[taken][fill_index] = 1'b1;
+          option_uncorrectable[taken][fill_index] = ordered_uncorrectable[j];
+          option_syndrome[taken][fill_index] = ordered_syndrome[j];
+          fill_index = fill_index + 2'd1;
         end
       end
     end
-    fill_index = 2'(next_valid[0]) + 2'(next_valid[1]) + 2'(next_valid[2]);
-    for (int j = 0; j < 2; j++) begin
-      if (2'(j) < kept) begin
-        next_valid[fill_index] = 1'b1;
-        next_uncorrectable[fill_index] = ordered_uncorrectable[j];
-        next_syndrome[fill_index] = ordered_syndrome[j];
-        fill_index = fill_index + 2'd1;
-      end
-    end
+
+    port_free = !event_valid || event_ready;
+    present = port_free && waiting_valid[0];
+    next_valid = option_valid[present];
+    next_uncorrectable = option_uncorrectable[present];
+    next_loss = option_loss[present];
+    next_syndrome = option_syndrome[present];
+    dropped = option_dropped[present];
   end
 
   always_ff @(posedge clk) begin
-    waiting_uncorrectable <= next_uncorrectable;
     waiting_syndrome <= next_syndrome;
     if (present) begin
       event_level <= waiting_uncorrectable[pick] ? 2'd2 : 2'd1;
-      event_syndrome <= {is_checker, waiting_syndrome[pick], 3'd0};
+      if (waiting_loss[pick]) begin
+        event_syndrome <= {is_checker, 6'd0, 1'b1};
+      end else begin
+        event_syndrome <= {is_checker, waiting_syndrome[pick], 3'd0};
+      end
     end
 
     if (rst) begin
       waiting_valid <= '0;
+      waiting_uncorrectable <= '0;
+      waiting_loss <= '0;
+      loss_pending <= 1'b0;
       event_valid <= 1'b0;
       corrected_data <= '0;
       uncorrectable_data <= '0;
@@ -361,6 +451,9 @@ module tl1_intake
       lost <= '0;
     end else begin
       waiting_valid <= next_valid;
+      waiting_uncorrectable <= next_uncorrectable;
+      waiting_loss <= next_loss;
+      loss_pending <= dropped || (loss_pending && !report_loss);
       if (port_free) begin
         event_valid <= present;
       end
@@ -368,6 +461,7 @@ module tl1_intake
       uncorrectable_data <= saturate(uncorrectable_data, source_valid[0] && source_uncorrectable[0]);
       corrected_tags <= saturate(corrected_tags, source_valid[1] && !source_uncorrectable[1]);
       uncorrectable_tags <= saturate(uncorrectable_tags, source_valid[1] && source_uncorrectable[1]);
+      // An arrival without a free place loses one event, itself or the corrected one it displaces
       if (32'(lost) + 32'(arriving_count - kept) > 255) begin
         lost <= '1;
       end else begin
