@@ -42,7 +42,8 @@
       "+test=ecc_data",
       "+test=ecc_tag",
       "+test=lockstep",
-      "+test=directed"
+      "+test=directed",
+      "+test=event_loss"
     ]
   },
   "spec": "doc/spec.rst",

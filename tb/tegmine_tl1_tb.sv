@@ -427,7 +427,9 @@ module tegmine_tl1_tb;
     fault_t expected;
     while (model.faults.size() > 0) begin
       expected = model.faults.pop_front();
-      expect_fault(expected.level, expected.syndrome, expected.care, model.loss_possible ? 0 : 1, 1, expected.what);
+      // A full queue loses corrected events; an uncorrectable one displaces a corrected one.
+      expect_fault(expected.level, expected.syndrome, expected.care, model.loss_possible && expected.level == 1 ? 0 : 1, 1,
+                   expected.what);
     end
     while (model.errors.size() > 0)
       fail(model.errors.pop_front());
@@ -2059,6 +2061,277 @@ module tegmine_tl1_tb;
     check_faults("model counterexamples");
   endtask
 
+  // Reports taken since the last check_faults against the model's order for the held port.
+  function automatic void check_predicted_order(string step);
+    string wanted;
+    string seen;
+    bit differ;
+    differ = fault_log.size() != model.predicted.size();
+    foreach (model.predicted[i])
+      wanted = {wanted, $sformatf(" %0d/%h", model.predicted[i].level, model.predicted[i].syndrome)};
+    foreach (fault_log[i]) begin
+      seen = {seen, $sformatf(" %0d/%h", fault_log[i].level, fault_log[i].syndrome)};
+      if (i < model.predicted.size()
+          && (fault_log[i].level != model.predicted[i].level
+              || ((fault_log[i].syndrome ^ model.predicted[i].syndrome) & model.predicted[i].care) != 8'h00))
+        differ = 1;
+    end
+    if (differ)
+      fail($sformatf("%s: reports (level/syndrome)%s, the model predicts%s", step, seen, wanted));
+  endfunction
+
+  // Reads one at a time, so that each read's events arrive in a cycle of their own.
+  task automatic read_each(logic [36:0] values [$]);
+    foreach (values[i]) begin
+      read(values[i]);
+      wait_responses();
+      wait_cycles(6);
+    end
+  endtask
+
+  // Holds fault_ready low over the reads, then takes every report.
+  task automatic read_held(string step, logic [36:0] values [$], logic [9:0] expected [$], bit spaced = 1);
+    fault_hold = 1;
+    model.hold_fault_port();
+    if (spaced)
+      read_each(values);
+    else begin
+      foreach (values[i])
+        read(values[i]);
+      wait_responses();
+    end
+    wait_cycles(20);
+    if (fault_valid !== 1'b1)
+      fail($sformatf("%s: no report waiting while fault_ready is held low", step));
+    fault_hold = 0;
+    model.release_fault_port();
+    wait_cycles(40);
+    check_report_order(step, expected);
+    check_predicted_order(step);
+    check_faults(step);
+  endtask
+
+  task automatic check_lost(string step, int expected);
+    read_status();
+    if (last_status[199:192] !== 8'(expected))
+      fail($sformatf("%s: lost error events %0d, expected %0d", step, last_status[199:192], expected));
+  endtask
+
+  // The event queue of one copy while the island holds fault_ready low.  The island's output
+  // register and the copy's port register hold the first two events, so three more fill the
+  // waiting places.  Every error is in the given copy alone.
+  task automatic event_loss_in(int copy);
+    string name;
+    bit in_main;
+    bit in_checker;
+    int lost;
+    logic [36:0] corrected_data;
+    logic [36:0] corrected_tag;
+    logic [36:0] uncorrectable_data;
+    logic [36:0] beside [3];
+    logic [7:0] data_syndrome;
+    logic [7:0] tag_syndrome;
+    logic [7:0] uncorrectable_syndrome;
+    logic [7:0] beside_syndrome [3];
+    logic [7:0] loss_syndrome;
+    int way;
+    longint when;
+    logic [36:0] repeated [$];
+
+    name = copy == COPY_MAIN ? "main" : "checker";
+    in_main = copy == COPY_MAIN;
+    in_checker = copy == COPY_CHECKER;
+    start(0);
+    l2_timing(6, 30);
+
+    // a corrected data word, a corrected tag and an uncorrectable data word
+    corrected_data = address(1, 900, 0);
+    inject_data(corrected_data, in_main, in_checker, 2, 5, -1);
+    data_syndrome = ecc_syndrome(copy, 0, 0, 2);
+    corrected_tag = address(5, 900, 0);
+    inject_tag(corrected_tag, in_main, in_checker, 9, -1);
+    tag_syndrome = ecc_syndrome(copy, 1, 0, 0);
+    uncorrectable_data = address(2, 900, 1);
+    inject_data(uncorrectable_data, in_main, in_checker, 3, 20, 21);
+    uncorrectable_syndrome = ecc_syndrome(copy, 0, 1, 3);
+
+    // An uncorrectable tag in the last line filled into sets 20, 21 and 22 (ways 3, 2 and 1).
+    // Hits on way 0 report it in that copy alone and leave the copies alike.
+    for (int k = 0; k < 3; k++) begin
+      fill_ways(20 + k, 900, 3 - k);
+      inject_tag(address(20 + k, 903 - k, 0), in_main, in_checker, 1 + k, 20 + k);
+      way = model.tag_errors[copy][20 + k].active ? model.tag_errors[copy][20 + k].way : -1;
+      if (way != 3 - k)
+        fail($sformatf("test error: uncorrectable tag of set %0d in way %0d, expected %0d", 20 + k, way, 3 - k));
+      beside[k] = address(20 + k, 900, k[0]);
+      beside_syndrome[k] = ecc_syndrome(copy, 1, (3 - k) / 2, 3 - k);
+    end
+    loss_syndrome = {1'(copy), 7'h01};
+    check_faults($sformatf("%s copy, setup", name));
+
+    // Finding of the design review: the first corrected event waits at the island, four more
+    // fill the copy's queue, and then an uncorrectable one arrives.  It displaces the newest
+    // corrected event, the tag one, and reaches the island at level 2.  Its word also gives a
+    // response data mismatch.  The status word carries the main copy's counters only.
+    read_held($sformatf("%s copy, uncorrectable event behind a full queue", name),
+              '{corrected_data, corrected_data, corrected_data, corrected_data, corrected_tag, uncorrectable_data},
+              '{{2'd3, 8'h08}, {2'd1, data_syndrome}, {2'd1, data_syndrome}, {2'd2, uncorrectable_syndrome},
+                {2'd1, data_syndrome}, {2'd1, data_syndrome}});
+    lost = in_main ? 1 : 0;
+    check_lost($sformatf("%s copy, uncorrectable event behind a full queue", name), lost);
+
+    // Uncorrectable events displace the corrected ones until all three waiting places hold
+    // one.  The next two are lost and leave one loss report, the newest level 2 entry.
+    read_held($sformatf("%s copy, loss report", name),
+              '{corrected_data, corrected_data, corrected_data, beside[0], corrected_tag, beside[1], beside[2], beside[0],
+                beside[1]},
+              '{{2'd1, data_syndrome}, {2'd1, data_syndrome}, {2'd2, beside_syndrome[0]}, {2'd2, beside_syndrome[1]},
+                {2'd2, beside_syndrome[2]}, {2'd2, loss_syndrome}});
+    lost += in_main ? 4 : 0;
+    check_lost($sformatf("%s copy, loss report", name), lost);
+
+    // normal reporting again, and a full path with nothing lost gives no loss report
+    read_each('{corrected_data, beside[2], corrected_tag, beside[1]});
+    wait_cycles(20);
+    check_report_order($sformatf("%s copy, after the loss report", name),
+                       '{{2'd1, data_syndrome}, {2'd2, beside_syndrome[2]}, {2'd1, tag_syndrome},
+                         {2'd2, beside_syndrome[1]}});
+    check_faults($sformatf("%s copy, after the loss report", name));
+
+    // Masked corrected events take no place, so five uncorrectable ones just fill the path.
+    configure(REG_MASK, 1);
+    read_held($sformatf("%s copy, five uncorrectable events among masked ones", name),
+              '{corrected_data, beside[0], corrected_data, beside[1], beside[2], corrected_tag, beside[0], beside[1]},
+              '{{2'd2, beside_syndrome[0]}, {2'd2, beside_syndrome[1]}, {2'd2, beside_syndrome[2]},
+                {2'd2, beside_syndrome[0]}, {2'd2, beside_syndrome[1]}});
+    configure(REG_MASK, 0);
+    check_lost($sformatf("%s copy, five uncorrectable events among masked ones", name), lost);
+
+    // Bursts of reads under a random fault_ready, so that events also arrive two in a cycle and
+    // while the port register is taken.  Each event is reported or counted lost, and an
+    // uncorrectable one goes missing only with a loss report after it.
+    expect_fault(2'd2, loss_syndrome, 8'hFF, 0, 1000, $sformatf("loss reports of the %s copy", name));
+    model.loss_possible = 1;
+    fault_ready_percent = 50;
+    when = cycle + 4;
+    for (int i = 0; i < 120; i++) begin
+      int pick;
+      pick = random.below(5);
+      when = when + random.below(i % 2 == 0 ? 2 : 7);
+      read(pick == 0 ? corrected_data : pick == 1 ? corrected_tag : beside[pick - 2], when);
+    end
+    wait_idle();
+    fault_ready_percent = 100;
+    wait_cycles(60);
+    read_status();
+    burst_accounting($sformatf("%s copy, burst", name), copy, loss_syndrome, int'(last_status[199:192]) - lost);
+    model.loss_possible = 0;
+    check_faults($sformatf("%s copy, burst", name));
+
+    // the main copy's lost count stops at 255
+    if (in_main) begin
+      repeated.delete();
+      for (int i = 0; i < 260; i++)
+        repeated.push_back(corrected_data);
+      read_held("main copy, lost count at its limit", repeated,
+                '{{2'd1, data_syndrome}, {2'd1, data_syndrome}, {2'd1, data_syndrome}, {2'd1, data_syndrome},
+                  {2'd1, data_syndrome}}, 0);
+      check_lost("main copy, lost count at its limit", 255);
+    end
+  endtask
+
+  // Two uncorrectable events of one cycle, from a data read and a tag read, while the copy
+  // presents an earlier corrected event.  Both are queued, the data event first.  The errors
+  // are in both copies, and the earlier event is swept around the presenting cycle.
+  task automatic event_loss_same_cycle();
+    logic [36:0] corrected;
+    logic [36:0] line;
+    logic [36:0] beside;
+    logic [7:0] syndromes [2];
+    int position [2];
+    longint when;
+    int offsets [$];
+
+    start(0);
+    l2_timing(6, 30);
+    corrected = address(1, 910, 0);
+    inject_data(corrected, 1, 1, 1, 7, -1);
+    fill_ways(20, 910, 1);
+    inject_tag(address(20, 911, 0), 1, 1, 4, 12);
+    beside = address(20, 910, 0);
+    if (!(model.tag_errors[COPY_MAIN][20].active && model.tag_errors[COPY_MAIN][20].way == 1))
+      fail("test error: uncorrectable tag of set 20 not in way 1");
+    check_faults("same cycle, setup");
+
+    offsets = '{-3, -2, -1, 1};
+    foreach (offsets[k]) begin
+      line = address(2 + k, 910, 1);
+      inject_data(line, 1, 1, 2, 30, 31);
+      check_faults($sformatf("same cycle %0d, setup", offsets[k]));
+      when = cycle + 8;
+      if (offsets[k] < 0)
+        read(corrected, when + offsets[k]);
+      read(line, when);
+      if (offsets[k] > 0)
+        read(corrected, when + offsets[k]);
+      read(beside, when + 2);
+      wait_idle();
+      for (int c = 0; c < 2; c++) begin
+        syndromes[0] = ecc_syndrome(c, 0, 1, 2);
+        syndromes[1] = ecc_syndrome(c, 1, 0, 1);
+        position = '{-1, -1};
+        foreach (fault_log[i])
+          for (int e = 0; e < 2; e++)
+            if (fault_log[i].level == 2 && fault_log[i].syndrome == syndromes[e])
+              position[e] = i;
+        if (position[0] < 0 || position[1] < 0 || position[0] > position[1])
+          fail($sformatf("same cycle %0d, copy %0d: data event reported %0d, tag event %0d in order", offsets[k], c,
+                         position[0], position[1]));
+      end
+      check_faults($sformatf("same cycle %0d", offsets[k]));
+    end
+  endtask
+
+  // Holds the reports of a burst to the rule that no event disappears unseen.
+  function automatic void burst_accounting(string step, int copy, logic [7:0] loss_syndrome, int lost);
+    int raised [3];
+    int reported [3];
+    int loss_reports;
+    loss_reports = 0;
+    raised = '{0, 0, 0};
+    reported = '{0, 0, 0};
+    foreach (fault_expects[i])
+      if (fault_expects[i].level == 1 || fault_expects[i].level == 2)
+        if (fault_expects[i].syndrome == loss_syndrome)
+          loss_reports = fault_expects[i].seen;
+        else begin
+          raised[fault_expects[i].level]++;
+          reported[fault_expects[i].level] += fault_expects[i].seen;
+          fault_expects[i].low = 0;
+        end
+    $display("%s: %0d corrected and %0d uncorrectable events, %0d and %0d reported, %0d loss reports, %0d lost",
+             step, raised[1], raised[2], reported[1], reported[2], loss_reports, lost);
+    if (copy == COPY_MAIN && reported[1] + reported[2] + lost != raised[1] + raised[2])
+      fail($sformatf("%s: %0d events, but %0d reported and %0d counted lost", step, raised[1] + raised[2],
+                     reported[1] + reported[2], lost));
+    if (copy != COPY_MAIN && lost != 0)
+      fail($sformatf("%s: the main copy counted %0d lost events", step, lost));
+    if (reported[2] < raised[2] && loss_reports == 0)
+      fail($sformatf("%s: %0d uncorrectable events missing and no loss report", step, raised[2] - reported[2]));
+    if (loss_reports > raised[2] - reported[2])
+      fail($sformatf("%s: %0d loss reports for %0d missing uncorrectable events", step, loss_reports,
+                     raised[2] - reported[2]));
+    for (int i = 0; i < lost; i++)
+      model.add_event(COUNT_LOST, 0, cycle);
+  endfunction
+
+  // Event queue rule of each copy, in the main copy alone, in the checker alone, then in both.
+  task automatic test_event_loss();
+    event_loss_in(COPY_MAIN);
+    event_loss_in(COPY_CHECKER);
+    event_loss_same_cycle();
+  endtask
+
   // run selection and the end of the run
   initial begin
     rst_n = 1'b0;
@@ -2142,6 +2415,7 @@ module tegmine_tl1_tb;
       "ecc_tag": test_ecc_tag();
       "lockstep": test_lockstep();
       "directed": test_directed();
+      "event_loss": test_event_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -282,6 +282,157 @@ package tl1_ref_model_pkg;
     logic [31:0] mask;
   } tag_pending_t;
 
+  // One copy's error event queue: its event port register and three waiting places, oldest
+  // first, with the loss flag and the lost count.
+  class tl1_event_queue;
+    int copy;
+    bit port_valid;
+    fault_t port;
+    longint port_since;
+    fault_t waiting[$];
+    bit loss_flag;
+    int lost;
+
+    function new(int copy_number);
+      copy = copy_number;
+      port_valid = 0;
+      port_since = 0;
+      loss_flag = 0;
+      lost = 0;
+    endfunction
+
+    function void queue_loss_report();
+      fault_t report;
+      if (!loss_flag || waiting.size() >= 3)
+        return;
+      report.level = 2'd2;
+      report.syndrome = {1'(copy), 6'd0, 1'b1};
+      report.care = 8'hFF;
+      report.copy = copy;
+      report.what = $sformatf("loss report of copy %0d", copy);
+      waiting.push_back(report);
+      loss_flag = 0;
+    endfunction
+
+    // An unmasked event arrives, after a loss report that a free place lets in.
+    function void arrive(fault_t event_in);
+      int newest_corrected;
+      queue_loss_report();
+      if (waiting.size() < 3) begin
+        waiting.push_back(event_in);
+        return;
+      end
+      lost++;
+      if (event_in.level != 2)
+        return;
+      newest_corrected = -1;
+      for (int i = 0; i < waiting.size(); i++)
+        if (waiting[i].level == 1)
+          newest_corrected = i;
+      if (newest_corrected < 0) begin
+        loss_flag = 1;
+        return;
+      end
+      waiting.delete(newest_corrected);
+      waiting.push_back(event_in);
+    endfunction
+
+    // The port register takes the oldest uncorrectable entry, else the oldest.
+    function void present(longint stamp);
+      int pick;
+      if (port_valid || waiting.size() == 0)
+        return;
+      pick = 0;
+      for (int i = waiting.size() - 1; i >= 0; i--)
+        if (waiting[i].level == 2)
+          pick = i;
+      port = waiting[pick];
+      waiting.delete(pick);
+      port_valid = 1;
+      port_since = stamp;
+      queue_loss_report();
+    endfunction
+  endclass
+
+  // The way to the island while fault_ready is held low: both copies' queues, the fault
+  // reporter's output register, and the report that a mismatch pushed aside.  Taken in order,
+  // one call at a time, which is exact when the events arrive in separate cycles.
+  class tl1_fault_path;
+    tl1_event_queue queues [2];
+    bit report_valid;
+    fault_t report;
+    bit aside_valid;
+    fault_t aside;
+    bit mismatch_armed;
+    longint stamp;
+    fault_t taken[$];
+
+    function new(bit armed);
+      queues[0] = new(0);
+      queues[1] = new(1);
+      report_valid = 0;
+      aside_valid = 0;
+      mismatch_armed = armed;
+      stamp = 0;
+    endfunction
+
+    // Entries move forward as far as the registers ahead of them are empty.
+    function void settle();
+      int from;
+      for (int c = 0; c < 2; c++) begin
+        queues[c].present(stamp);
+        stamp++;
+      end
+      if (report_valid || aside_valid)
+        return;
+      from = -1;
+      for (int c = 0; c < 2; c++)
+        if (queues[c].port_valid
+            && (from < 0 || queues[c].port.level > queues[from].port.level
+                || (queues[c].port.level == queues[from].port.level && queues[c].port_since < queues[from].port_since)))
+          from = c;
+      if (from < 0)
+        return;
+      report = queues[from].port;
+      report_valid = 1;
+      queues[from].port_valid = 0;
+      queues[from].present(stamp);
+      stamp++;
+    endfunction
+
+    function void raise(int copy, fault_t event_in);
+      queues[copy].arrive(event_in);
+      settle();
+    endfunction
+
+    // The first mismatch takes the output register and pushes a waiting report aside.
+    function void mismatch(fault_t event_in);
+      if (!mismatch_armed)
+        return;
+      mismatch_armed = 0;
+      if (report_valid) begin
+        aside = report;
+        aside_valid = 1;
+      end
+      report = event_in;
+      report_valid = 1;
+    endfunction
+
+    // fault_ready rises and stays high
+    function void drain();
+      while (report_valid) begin
+        taken.push_back(report);
+        report_valid = 0;
+        if (aside_valid) begin
+          report = aside;
+          report_valid = 1;
+          aside_valid = 0;
+        end
+        settle();
+      end
+    endfunction
+  endclass
+
   // Which ways a lookup finds pinned depends on timing that the ports do not show, so each set
   // keeps every state that some legal timing could have led to, and the miss requests seen at the
   // port prune them.  Data and order are checked exactly; hits and misses whenever the states agree.
@@ -315,6 +466,11 @@ package tl1_ref_model_pkg;
 
     bit loss_possible;
     bit verbose;
+
+    // while the test holds fault_ready low
+    bit port_held;
+    tl1_fault_path held_path;
+    fault_t predicted[$];
 
     int lookups;
     int lookups_exact;
@@ -359,6 +515,8 @@ package tl1_ref_model_pkg;
       tag_pending.delete();
       events.delete();
       loss_possible = 0;
+      port_held = 0;
+      predicted.delete();
     endfunction
 
     // requests in transfer order
@@ -458,6 +616,43 @@ package tl1_ref_model_pkg;
       faults.push_back('{level: level, syndrome: syndrome, care: care, copy: copy, what: what});
     endfunction
 
+    // From here on events pass the queue model until the release, with the mismatch flag as given.
+    function void hold_fault_port(bit mismatch_armed = 1);
+      held_path = new(mismatch_armed);
+      port_held = 1;
+      predicted.delete();
+    endfunction
+
+    // The island takes every waiting report, in the order kept in predicted.
+    function void release_fault_port();
+      if (!port_held)
+        return;
+      held_path.drain();
+      predicted = held_path.taken;
+      foreach (predicted[i])
+        faults.push_back(predicted[i]);
+      port_held = 0;
+    endfunction
+
+    function void raise_fault(bit [1:0] level, logic [7:0] syndrome, int copy, string what, longint low, longint high);
+      int lost_before;
+      if (!port_held) begin
+        expect_fault(level, syndrome, 8'hFF, copy, what);
+        return;
+      end
+      lost_before = held_path.queues[COPY_MAIN].lost;
+      held_path.raise(copy, '{level: level, syndrome: syndrome, care: 8'hFF, copy: copy, what: what});
+      for (int i = lost_before; i < held_path.queues[COPY_MAIN].lost; i++)
+        add_event(COUNT_LOST, low, high);
+    endfunction
+
+    function void raise_mismatch(logic [7:0] syndrome, logic [7:0] care, string what);
+      if (port_held)
+        held_path.mismatch('{level: 2'd3, syndrome: syndrome, care: care, copy: -1, what: what});
+      else
+        expect_fault(2'd3, syndrome, care, -1, what);
+    endfunction
+
     function void clear_data_error(int copy, logic [30:0] line, bit bank);
       logic [32:0] key;
       key = {1'(copy), line, bank};
@@ -549,10 +744,17 @@ package tl1_ref_model_pkg;
           end
         if (kind == COUNT_LOST) begin
           value = int'(data[199:192]);
-          if (loss_possible)
+          if (loss_possible || high > 255)
             high = 255;
-        end else
+          if (low > 255)
+            low = 255;
+        end else begin
           value = int'(data[128 + 16*kind +: 16]);
+          if (high > 65535)
+            high = 65535;
+          if (low > 65535)
+            low = 65535;
+        end
         if ($isunknown(data[128 + 16*kind +: 16]) || value < low || value > high)
           fail($sformatf("status %0d: counter %0d is %0d, expected %0d to %0d", index, kind, value, low, high));
       end
@@ -964,14 +1166,14 @@ package tl1_ref_model_pkg;
             ones = $countones(mask);
             if (ones == 1) begin
               if (!entry.mask[0])
-                expect_fault(2'd1, ecc_syndrome(c, 0, bank, word), 8'hFF, c,
-                             $sformatf("corrected data error, request %0d", index));
+                raise_fault(2'd1, ecc_syndrome(c, 0, bank, word), c, $sformatf("corrected data error, request %0d", index),
+                            entry.accepted, entry.response_first + 2);
               if (c == COPY_MAIN)
                 add_event(COUNT_DATA_CORRECTED, entry.accepted, entry.response_first + 2);
             end else if (ones == 2) begin
               if (!entry.mask[1])
-                expect_fault(2'd2, ecc_syndrome(c, 0, bank, word), 8'hFF, c,
-                             $sformatf("uncorrectable data error, request %0d", index));
+                raise_fault(2'd2, ecc_syndrome(c, 0, bank, word), c, $sformatf("uncorrectable data error, request %0d", index),
+                            entry.accepted, entry.response_first + 2);
               if (c == COPY_MAIN)
                 add_event(COUNT_DATA_UNCORRECTABLE, entry.accepted, entry.response_first + 2);
               flips[c][64*word +: 64] = mask[63:0];
@@ -979,7 +1181,7 @@ package tl1_ref_model_pkg;
           end
       end
       if (flips[0] != flips[1])
-        expect_fault(2'd3, 8'h08, 8'hFF, -1, $sformatf("copies differ in response data, request %0d", index));
+        raise_mismatch(8'h08, 8'hFF, $sformatf("copies differ in response data, request %0d", index));
       return flips[0];
     endfunction
 
@@ -1034,23 +1236,33 @@ package tl1_ref_model_pkg;
         ones = $countones(error.mask);
         if (ones == 1) begin
           if (!entry.mask[0])
-            expect_fault(2'd1, ecc_syndrome(c, 1, error.way / 2, error.way), 8'hFF, c,
-                         $sformatf("corrected tag error, request %0d", index));
+            raise_fault(2'd1, ecc_syndrome(c, 1, error.way / 2, error.way), c,
+                        $sformatf("corrected tag error, request %0d", index), entry.accepted, entry.response_first + 2);
           if (c == COPY_MAIN)
             add_event(COUNT_TAG_CORRECTED, entry.accepted, entry.response_first + 2);
         end else if (ones == 2) begin
           if (!entry.mask[1])
-            expect_fault(2'd2, ecc_syndrome(c, 1, error.way / 2, error.way), 8'hFF, c,
-                         $sformatf("uncorrectable tag error, request %0d", index));
+            raise_fault(2'd2, ecc_syndrome(c, 1, error.way / 2, error.way), c,
+                        $sformatf("uncorrectable tag error, request %0d", index), entry.accepted, entry.response_first + 2);
           if (c == COPY_MAIN)
             add_event(COUNT_TAG_UNCORRECTABLE, entry.accepted, entry.response_first + 2);
-          uncorrectable[c] = 1;
-          // the miss that follows rewrites the way
-          tag_errors[c][set].active = 0;
+          // A hit on another way leaves the word as it is and the copies alike.  A lookup of the
+          // line in the bad way misses in that copy, and the miss that follows rewrites the way.
+          if (looks_up_way(index, set, error.way)) begin
+            uncorrectable[c] = 1;
+            tag_errors[c][set].active = 0;
+          end
         end
       end
       if (uncorrectable[0] != uncorrectable[1])
-        expect_fault(2'd3, 8'h00, 8'h00, -1, $sformatf("copies differ after a tag error, request %0d", index));
+        raise_mismatch(8'h00, 8'h00, $sformatf("copies differ after a tag error, request %0d", index));
+    endfunction
+
+    // Is the read's line the one in that way?  Where the model has lost the set, assume so.
+    function bit looks_up_way(int index, int set, int way);
+      if (sets[set].unknown || sets[set].candidates.size() != 1)
+        return 1;
+      return sets[set].candidates[0].tag[way] == tag_of(requests[index].address);
     endfunction
 
     function string coverage();
