@@ -15,3 +15,6 @@ rebuilt_before_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,detailed route
 rebuilt_eco,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,final and GDS,22.0,0.0,4.1,5,0,9504.4,ECO stage: 19 hold buffers; sign-off setup +31.7 hold +2.0 ps; insertion 279.1 ps
 clean_build_387f25a,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,31.7,0.0,2.0,5,0,9504.4,make signoff from a clean clone; SIGNOFF FAIL: record only (stale pending row); own checks pass
 clean_build_77d5d09,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-off,31.7,0.0,2.0,5,0,9504.4,make signoff from a clean clone; SIGNOFF PASS (29 checks) and every own check passes
+die41_frozen_rtl,runs/07_release_1_0.rst,MISS_ENTRIES=22,final and GDS,12.5,0.0,7.4,8,0,9629.7,frozen RTL on the 4:1 die; ECO not needed; sign-off setup +17.2 hold +7.6 ps (timing and layout groups)
+event_queue_route_stop,runs/07_release_1_0.rst,MISS_ENTRIES=22 event queue L6,global route,24.9,0.0,-6.4,11,,,route stage stopped: hold repair left three SRAM write data pins short
+release_1_0_c0ae4c0,runs/07_release_1_0.rst,MISS_ENTRIES=22 event queue L6,whole sign-off,49.5,0.0,7.1,4,0,9590.5,make signoff from a clean clone; SIGNOFF PASS (28 checks) and every own check; sign-off setup +51.6 hold +5.3 ps

@@ -4,16 +4,16 @@ tegmine_tl1,bench_hit_bytes_per_cycle,32
 tegmine_tl1,bench_hit_latency_cycles,7
 tegmine_tl1,bench_mismatch_flag_cycles,2
 tegmine_tl1,bench_miss_lines_per_cycle,0.2824
-tegmine_tl1,cell_area_um2,9504.44
-tegmine_tl1,core_area_um2,42173.5
-tegmine_tl1,die_area_um2,44411.1
+tegmine_tl1,cell_area_um2,9590.55
+tegmine_tl1,core_area_um2,42096.5
+tegmine_tl1,die_area_um2,44352.4
 tegmine_tl1,excepted_endpoints,4
 tegmine_tl1,exceptions,6
-tegmine_tl1,hold_slack_ns,0.002046
+tegmine_tl1,hold_slack_ns,0.00531
 tegmine_tl1,max_delays_ns,0.4
 tegmine_tl1,period_ns,1
-tegmine_tl1,power_mw,120.751
-tegmine_tl1,setup_slack_ns,0.031692
-tegmine_tl1,synth_cells,52736
-tegmine_tl1,timed_endpoints,54726
-tegmine_tl1,wire_length_um,766013
+tegmine_tl1,power_mw,121.85
+tegmine_tl1,setup_slack_ns,0.051635
+tegmine_tl1,synth_cells,52920
+tegmine_tl1,timed_endpoints,54758
+tegmine_tl1,wire_length_um,789565
