@@ -15,7 +15,7 @@ The last column names the test or run that covers each finding. Bench runs
 are named by their test (bench run ``test=NAME``), and ``test=directed``
 holds the cases written for O1, O3, O4 and R2. In the bench check of the
 sign-off command on the RTL changed for L6, at ``MISS_ENTRIES`` = 22, all 12
-bench runs passed, so every finding covered by a bench run has passed its
+bench runs passed in the release 1.0 build, so every finding covered by a bench run has passed its
 test on the RTL. Runs that have not been made say so.
 
 .. list-table::
@@ -158,9 +158,8 @@ test on the RTL. Runs that have not been made say so.
      - Only wide registers that load on an enable are gated, 20 gates a copy.
        The tree builder traces the clock through the gates and balances every
        gated branch with the free ones. Port registers stay on free branches.
-     - clock tree run and ``make check-clock`` on the routed database at
-       ``MISS_ENTRIES`` = 22, at SS and FF, recorded in the run record Clock
-       tree on the placed block (skew at the flops 58.4 ps at SS on the final layout)
+     - ``make check-clock`` on the routed database of release 1.0, at SS and
+       FF (skew at the flops 48.9 ps at SS and 36.9 ps at FF)
    * - B2
      - The far corners are about 295 um of wire from the clock pin. With RVT
        clock buffers the insertion estimate is 384 ps, and with the
@@ -169,8 +168,8 @@ test on the RTL. Runs that have not been made say so.
      - Trunk on M6 and M7 at double width and spacing, LVT clock buffers, the
        layers' own RC in the estimates, and one gate level at most. The
        estimate is then 298 ps with derates, against a target of 300 ps.
-     - the same run (insertion at SS with derates 308.0 ps to the flops and
-       300.1 ps to the SRAM clock pins)
+     - the same check (insertion at SS 297.3 ps to the flops and 291.0 ps to
+       the SRAM clock pins)
    * - B3
      - The north row band is 98 - 84 - 2 = 12 um, not 14 um, and it falls
        below 10 um if the synthesized area comes in 14% under the estimate.
@@ -178,8 +177,8 @@ test on the RTL. Runs that have not been made say so.
      - The band is specified as the core height less 86 um. The floorplan
        script stops below 10 um, and the response registers must then move
        into the control channel.
-     - the floorplan script, which printed a band of 15.52 um in the first
-       placement run, and ``make check-floorplan``, which holds it in CI
+     - the floorplan script, which printed a band of 14.98 um in release 1.0,
+       and ``make check-floorplan``, which holds it in CI
    * - B4
      - ``MISS_ENTRIES``, chosen to reach the planned cell count, moves only
        about 180 cells a copy a step, and 8 entries would halve the miss

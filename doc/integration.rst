@@ -1,11 +1,15 @@
 Tegmine-TL1 integration notes
 =============================
 
-Tegmine-TL1 is handed to the chip as a hard block of 415.368 x 106.92 um,
+Tegmine-TL1 is handed to the chip as a hard block of 421.2 x 105.3 um (4:1),
 flat in ASAP7, with one clock (``clk``, 1.0 GHz) and a single supply pair.
 These notes are for whoever places it, routes to it and times it. What the
 block does at its ports is in the interface document, and how it is built
 is in the specification.
+
+Release 1.0 is the clean build of commit c0ae4c0: ``make signoff`` in a
+fresh clone, which ended in SIGNOFF PASS with every own check passing. Every
+figure below comes from that build unless it says otherwise.
 
 Views
 -----
@@ -56,18 +60,21 @@ follows the cells behind them. The parent's pins should follow the block's,
 and not the other way round.
 
 The abstract blocks every metal layer from M1 to M9 over the whole outline,
-so nothing of the parent's crosses the block. The block's signals route on
-M1 to M7.
+so nothing of the parent's crosses the block, and no keep-out beyond the
+outline is needed. The block's signals route on M1 to M7. The die holds a
+2.16 um ring around the core, so the nearest cell row, macro or strap end
+stands that far inside the outline.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's M8 and M9 straps, 19 pin shapes each on
-M9. The parent's grid must feed these straps from above. Static IR drop
-inside the block was 2.80% on ``VDD`` and 2.52% on ``VSS`` with ideal
-supplies at the M9 pins, against the 3% limit, at the workload's power of
-120.75 mW with the SRAM powers of the specification (estimate). The drop
-in the parent's own grid comes on top of that.
+``VDD`` and ``VSS`` are the block's M8 and M9 straps, 20 pin shapes each on
+M9. The parent feeds them at those M9 shapes, from its bumps or its own
+top-metal grid. Static IR drop inside the block was 2.81% on ``VDD`` and
+2.52% on ``VSS`` with ideal supplies at the M9 pins, against the 3% limit,
+at the workload's power of 121.85 mW with the SRAM powers of the
+specification (estimate). The drop in the parent's own grid, from its bumps
+to the block's M9 pins, comes on top of that.
 
 Clock
 -----
@@ -78,15 +85,18 @@ on the routed layout, is as follows.
 =========================== =========== ===========
 Figure                      SS          FF
 =========================== =========== ===========
-mean arrival at the flops   226.3 ps    131.1 ps
-latest flop                 279.1 ps    171.3 ps
-latest SRAM clock pin       274.2 ps    170.2 ps
-skew at the flops           45.6 ps     38.0 ps
+mean arrival at the flops   236.4 ps    140.0 ps
+latest flop                 297.3 ps    181.4 ps
+latest SRAM clock pin       291.0 ps    182.8 ps
+skew at the flops           48.9 ps     36.9 ps
 =========================== =========== ===========
+
+These are the clock check's figures (``make check-clock``) on the routed
+database, with the flow's extraction.
 
 The timing models carry these latencies in their arcs, because they were
 written with the tree propagated. The parent's tree should treat ``clk`` as
-a leaf with about 226 ps of insertion at SS, so that the block's port
+a leaf with about 236 ps of insertion at SS (140 ps at FF), so that the block's port
 registers see the clock at the same time as their partners outside.
 
 Timing
@@ -109,11 +119,6 @@ repair assumes 0 ps of minimum input delay. ``rst_n`` is asynchronous to
 ``clk``, is caught by a two-flop synchronizer inside the block, and must
 reach its first stage within 400 ps.
 
-The figures in the next two sections were measured by ``make views
-check-views`` on the routed layout of the previous outline (build folder
-``flow2``, whose final figures are those of run ``rebuilt_eco``, 59,830
-cells), not on a clean build.
-
 Constraints
 -----------
 
@@ -131,28 +136,27 @@ The block's own constraints turn the mean arrival into a
 the register clock pin nearest the mean at every corner loaded. The
 generator runs that pick once, on the extracted final layout with SS and FF
 both loaded, and writes the pin by name. The header of each file names the
-pin and gives its arrival at both corners beside the registers' mean. On
-the layout named above it was
-``u_main.u_response.g_entry[0].g_word[1].word[17]$_DFF_P_/CLK`` in both
-modes.
+pin and gives its arrival at both corners beside the registers' mean. In
+release 1.0 it is ``u_main.u_miss_tracker.lines[2][27]$_DFFE_PP_/CLK`` in
+both modes.
 
 ====== ============= ============ =====================
 Corner Early arrival Late arrival Mean of the registers
 ====== ============= ============ =====================
-SS     208.5 ps      244.4 ps     226.4 ps
-FF     121.2 ps      141.0 ps     131.1 ps
+SS     218.4 ps      254.4 ps     236.4 ps
+FF     130.0 ps      150.0 ps     140.0 ps
 ====== ============= ============ =====================
 
 Midway between early and late, the pin stands within 0.1 ps of the mean
 at both corners.
 
 In the scan shift constraints, the constant on ``scan_en`` is held on the
-SE pins of the 12,707 scan flops rather than on the port, and the pins of
+SE pins of the 12,715 scan flops rather than on the port, and the pins of
 the 40 clock gates stay free. The kit's clock gate has conditional clock
 arcs whose condition is true once SE is held at 1, and OpenSTA then turns
 off the gate's unconditional arc, so that no rising edge passes any gate.
 With the constant on the port, ``check_setup`` found 3,321 unconstrained
-endpoints, the reset synchronizer's input among them, since the reference
+endpoints on the layout of the previous outline, the reset synchronizer's input among them, since the reference
 pin itself lies behind a gate. With the gates free, the clock passes them,
 as it does in silicon while ``scan_en`` is high. The functional constraints hold ``scan_en`` at 0
 on the port, which leaves the gates' arcs alone.
@@ -167,8 +171,8 @@ these worst slacks at SS.
 ========== ========= ========
 Mode       Setup     Hold
 ========== ========= ========
-functional 28.9 ps   19.0 ps
-scan shift 91.7 ps   19.0 ps
+functional 48.5 ps   22.5 ps
+scan shift 100.3 ps  22.5 ps
 ========== ========= ========
 
 In shift mode the bound on ``rst_n`` is the worst setup path.
@@ -189,7 +193,8 @@ the constraints' derates to the checks (setup, hold, minimum pulse width
 and minimum period) but not to the clock-to-output delays. A model written
 at SS without the derates had the same clock-to-output tables as one with
 them, for all 329 outputs, while setup and hold moved by about 17.5 ps on
-average and the minimum period from 921.4 to 970.4 ps. After the writer,
+average and the minimum period from 921.4 to 970.4 ps, on the layout of the
+previous outline. After the writer,
 ``scripts/derate_model.py`` therefore scales the ``cell_rise`` and
 ``cell_fall`` tables of every clock-to-output arc by the constraints'
 global derates, late arcs by 1.05 and early arcs by 0.95, in both models.
@@ -203,15 +208,14 @@ The models therefore carry the 5% derate and nothing else. They hold no
 clock uncertainty, so the parent applies its own. The parent must not
 derate the block's cell a second time, and can set a cell derate of 1.0 on
 its instance to avoid that. No port arc of the models passes through an
-SRAM, but the minimum period (970.4 ps at SS) also covers the paths into
+SRAM, but the minimum period (940.5 ps at SS) also covers the paths into
 and out of the SRAMs, whose timing rests on the SRAMs' typical-only
 Liberty views. Those paths are estimates, derated by 10% as the
 constraints do.
 
 The capacitance of each output in the models is the block's own wire on
-that port (3.46 fF on ``fault_valid``, 0.22 fF on ``resp_valid``), and the
-load index counts it in, as a timer that adds the pin's capacitance to the
-net does.
+that port, and the load index counts it in, as a timer that adds the pin's
+capacitance to the net does.
 
 ``make check-views`` compares one output and one input of each edge
 (``resp_valid``, ``fault_valid``, ``miss_valid``, ``req_valid``,
@@ -221,8 +225,8 @@ functional constraints. Each arc is read at a 40 ps clock slew and at its
 tables' own load and data slew points, and the check fails beyond 2 ps or
 1%, whichever is larger. The setup and hold figures leave out the clock
 uncertainty on both sides. Of the 24 arcs of each model, the worst
-differed by 0.68 ps at SS and 0.39 ps at FF. The models as the writer
-leaves them missed every clock-to-output arc, by up to 28.4 ps at SS.
+differed by 0.59 ps at SS and 0.39 ps at FF. The models as the writer
+leaves them missed every clock-to-output arc, by up to 28.1 ps at SS.
 
 Test
 ----
@@ -235,13 +239,20 @@ inverted. The lengths come from the scan stage's record of the build.
 ===== ========= ======== =========
 Chain Region    Flops    Output
 ===== ========= ======== =========
-0     checker   817      inverted
-1-6   checker   816      same
+0-2   checker   817      inverted
+3     checker   816      same
+4-5   checker   817      inverted
+6     checker   816      same
 7     band      641      inverted
 8     band      640      same
-9     main      817      inverted
-10-15 main      816      same
+9-11  main      817      inverted
+12    main      816      same
+13-14 main      817      inverted
+15    main      816      same
 ===== ========= ======== =========
+
+The scan shift simulation of the routed netlist (``make scan-shift``)
+shifted all 16 chains with no mismatch in release 1.0.
 
 In functional mode ``scan_out`` is the last flop of each chain and carries
 no meaning.

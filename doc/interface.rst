@@ -74,14 +74,14 @@ whatever cycle it arrives.
 Requests
 --------
 
-=========== =================== ======================================================
+============ =================== ======================================================
 ``req_type`` Name                Effect and response
-=========== =================== ======================================================
-0           read                returns the 32 bytes at ``req_addr[36:5]``; bits 4 to 0 are ignored
-1           configuration write writes register ``req_addr[36:32]`` with ``req_addr[31:0]``; zero data
-2           status read         returns the status word below
-3           reserved            no effect other than a count; zero data
-=========== =================== ======================================================
+============ =================== ======================================================
+0            read                returns the 32 bytes at ``req_addr[36:5]``; bits 4 to 0 are ignored
+1            configuration write writes register ``req_addr[36:32]`` with ``req_addr[31:0]``; zero data
+2            status read         returns the status word below
+3            reserved            no effect other than a count; zero data
+============ =================== ======================================================
 
 Every request gets exactly one response, and responses leave in request
 order, whatever their type and whether a read hits or misses. A read
