@@ -1012,12 +1012,14 @@ Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two
 more proved equivalent) and 18 of 20 in the control logic (90%, against a
 required 70%). Coverage was 100% of lines and 99.05% of branches. Three
-mutants survive, and still need better tests: the chip enable of the main
-copy's first low data SRAM held at 1, bit 13 of the checker's corrected
-data error counter held at 0, and the reset of the miss tracker's poisoned
-flag held at 0. By reasoning, the first only adds reads whose data is never
-used, and the second shows only after 8,192 corrected errors, which no run
-reaches.
+mutants survive: the chip enable of the main copy's first low data SRAM
+held at 1, bit 13 of the checker's corrected data error counter held at 0,
+and the reset condition of the miss tracker's poisoned flags held at 0. By
+reasoning, none of them can be seen at the ports. The first only adds SRAM
+reads whose data is never taken, the second is in the checker copy, whose
+counters the status word does not carry, and the third lets the flags
+change while the reset is held, when no miss can be allocated or poisoned.
+No proof of that was run, so they stay listed as surviving.
 
 Model checking
 --------------
