@@ -270,8 +270,9 @@ Miss rate
 The miss rate run of the testbench (``test=miss_rate``) sends random misses
 to an L2 model that returns the later beat of each line exactly 64 cycles
 after the miss request and the other beat at some cycle before it. In the
-sign-off bench check on the RTL at ``MISS_ENTRIES`` = 22 it printed
-``FIGURE miss_lines_per_cycle 0.2824``, which is one line every 3.5 cycles.
+sign-off bench check of the release 1.0 build, at ``MISS_ENTRIES`` = 22,
+it printed ``FIGURE miss_lines_per_cycle 0.2824``, which is one line every
+3.5 cycles.
 That meets the requirements' one line every four cycles at a 64-cycle round
 trip.
 
@@ -607,8 +608,9 @@ total                                                                    253    
 That gives 284 ps, or 298 ps with the 5% late derate. The tree builder gets
 300 ps as its target, 50 ps inside the specification's 350 ps limit. The
 same tree with RVT buffers reaches 384 ps, and with the platform's clock
-wire RC 404 ps. Both would miss the limit. Synthesis gave 12,707 flops at
-``MISS_ENTRIES`` = 22, about 40% more than this estimate assumed.
+wire RC 404 ps. Both would miss the limit. Synthesis gave 12,715 flops at
+``MISS_ENTRIES`` = 22 in the release 1.0 build, about 40% more than this
+estimate assumed.
 
 A clock gate stands at the branch level in place of the BUFx8 and drives the
 leaves of its own register group. An ICGx4 there takes 70 ps against the
@@ -659,7 +661,8 @@ At most about 2,900 hold buffers are expected. This is one for each of the
 1,584 macro inputs, two for each of about 330 input port bits, and one for
 each of the 615 paths that cross between the band and a copy region. That
 is about 170 um2, about 2% of the cell area, against the specification's
-limit of 10%.
+limit of 10%. The release 1.0 build has 3,226 hold buffers, 267.9 um2 or
+2.79% of the cell area, by the cell-share check.
 
 Every flop is a scan flop (ASAP7 ``SDFH``, which has only an inverting
 output, so chains invert). Synthesis leaves plain ``DFFHQN`` flops, and the
@@ -736,8 +739,8 @@ tag write        flop to macro          initialization select only, because the
 The correct and compare stages need LVT, since RVT leaves only 11 levels.
 Folding the issue into compare leaves the path from the compare to the bank
 address pins without a per-level budget. An early estimate of one copy at SS
-with ideal wires put the copy's worst endpoint there. The first placement
-met setup at SS, with a worst slack of +52 ps. We use no SLVT in these
+with ideal wires put the copy's worst endpoint there. Placement in the
+release 1.0 build met setup at SS, with a worst slack of +70.1 ps. We use no SLVT in these
 estimates, which leaves the specification's 35% of SLVT cells for repair.
 
 Port budgets
@@ -868,14 +871,15 @@ channel against the south edge. The channel is at least the check-bit
 macro's 8.36 um, four halos, and 3 um of wiring room on either side where
 the data macros' pins come out, which is 22.36 um, or 22.41 um on the site
 grid. It is widened when the bank's cells need more room at 50% density,
-which they did not in the first placement. The tag macros stand nearest the
+which they did not in the release 1.0 build. The tag macros stand nearest the
 control channel, which holds the intake, tag pipeline, miss tracker, order
 queue and response logic.
 
 The macro pins are on M4 along one edge, so macros are placed R0 or MY only,
 with the pin edge facing the logic that drives them. Placement keeps a 2 um
 halo around each macro and soft blockages in channels narrower than 10 um.
-After the first placement the utilization was 54.3%, with 16 scan chains.
+After placement in the release 1.0 build the utilization was 54.5%, with 16
+scan chains.
 
 ============ ===================================================== ===== ===============
 Edge         Pins                                                  Count Pitch
