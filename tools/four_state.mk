@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 
 FOUR_STATE_DIR ?= build/four_state
-FOUR_STATE_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FOUR_STATE_DESIGN ?= design.json
+FOUR_STATE_RTL := $(if $(wildcard $(FOUR_STATE_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOUR_STATE_DESIGN)"))["files"]))'))
 FOUR_STATE_MODELS := $(sort $(wildcard tb/models/*.v))
 FOUR_STATE_BENCH := tb/four_state_tb.sv
 
