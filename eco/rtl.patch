@@ -1,7 +1,7 @@
 diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
 --- a/rtl/tl1_copy.sv
 +++ b/rtl/tl1_copy.sv
-@@ -57,6 +57,8 @@
+@@ -57,8 +57,11 @@
    logic        scrub_bank_write;
    logic [7:0]  scrub_bank_row;
    logic [1:0]  bank_free;
@@ -9,8 +9,11 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
 +  logic        scrub_bank_hold;
    logic        data_error;
    logic [15:0] scrub_interval;
++  logic        scrub_active;
  
-@@ -102,6 +104,7 @@
+   // Intake to tag lookup
+   logic        request_valid;
+@@ -102,6 +105,7 @@
    logic [1:0]  poison_way;
    logic        slot_free;
    logic        scrub_done;
@@ -18,7 +21,7 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
  
    // Injection and events
    logic        tag_inject_armed;
-@@ -135,6 +138,7 @@
+@@ -135,6 +139,7 @@
  
    // Issue and response
    logic         credit;
@@ -26,7 +29,15 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
    logic         issue_valid;
    logic [1:0]   issue_type;
    logic [5:0]   issue_id;
-@@ -217,9 +221,11 @@
+@@ -173,6 +178,7 @@
+     .snapshot                 (snapshot),
+     .snapshot_pop             (snapshot_pop),
+     .scrub_interval           (scrub_interval),
++    .scrub_active             (scrub_active),
+     .data_inject_armed        (data_inject_armed),
+     .data_inject_word         (data_inject_word),
+     .data_inject_mask         (data_inject_mask),
+@@ -217,9 +223,11 @@
      .invalidate_set          (invalidate_set),
      .invalidate_way          (invalidate_way),
      .scrub_valid             (scrub_tag_request),
@@ -38,7 +49,7 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
      .s2_line                 (s2_line),
      .s3_set                  (s3_set),
      .match_found             (match_found),
-@@ -293,6 +299,9 @@
+@@ -293,6 +301,9 @@
      .miss_id         (miss_id)
    );
  
@@ -48,7 +59,7 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
    tl1_order_queue #(
      .MISS_ENTRIES (MISS_ENTRIES),
      .QUEUE_DEPTH  (QUEUE_DEPTH)
-@@ -316,7 +325,7 @@
+@@ -316,7 +327,7 @@
      .beat_write   (|fill_write),
      .beat_id      (beat_id),
      .beat_number  (beat_number),
@@ -57,7 +68,15 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
      .issue_valid  (issue_valid),
      .issue_type   (issue_type),
      .issue_id     (issue_id),
-@@ -386,10 +395,13 @@
+@@ -379,6 +390,7 @@
+     .clk            (clk),
+     .rst            (rst),
+     .interval       (scrub_interval),
++    .active         (scrub_active),
+     .init_active    (init_active),
+     .init_tags      (init_tags),
+     .init_row       (init_row),
+@@ -386,10 +398,13 @@
      .tag_set        (scrub_tag_set),
      .tag_slot_free  (slot_free),
      .tag_done       (scrub_done),
@@ -71,10 +90,37 @@ diff -ruN a/rtl/tl1_copy.sv b/rtl/tl1_copy.sv
      .data_error     (data_error),
      .fill_write     (fill_write),
      .fill_row       (fill_row)
+diff -ruN a/rtl/tl1_intake.sv b/rtl/tl1_intake.sv
+--- a/rtl/tl1_intake.sv
++++ b/rtl/tl1_intake.sv
+@@ -34,6 +34,7 @@
+   input  logic         snapshot_pop,
+ 
+   output logic [15:0]  scrub_interval,
++  output logic         scrub_active,
+   output logic         data_inject_armed,
+   output logic [1:0]   data_inject_word,
+   output logic [71:0]  data_inject_mask,
+@@ -170,6 +171,7 @@
+ 
+     if (rst) begin
+       scrub_interval <= 16'd256;
++      scrub_active <= 1'b1;
+       fault_mask <= '0;
+       data_inject_armed <= 1'b0;
+       tag_inject_armed <= 1'b0;
+@@ -177,6 +179,7 @@
+     end else begin
+       if (configure && register_number == 5'd0) begin
+         scrub_interval <= register_value[15:0];
++        scrub_active <= register_value[15:0] != '0;
+       end
+       if (configure && register_number == 5'd1) begin
+         fault_mask <= register_value[1:0];
 diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
 --- a/rtl/tl1_scrubber.sv
 +++ b/rtl/tl1_scrubber.sv
-@@ -1,7 +1,10 @@
+@@ -1,13 +1,17 @@
  // Initialization and scrubber of one copy. After reset it writes all 256 bank rows, and the
  // 64 tag sets in the first 64 cycles, with correctly coded zeros. It then walks the 64 tag sets
  // and the 512 bank rows, one read each time the scrub interval's count of idle cycles is reached,
@@ -86,7 +132,14 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
  
  module tl1_scrubber (
    input  logic        clk,
-@@ -17,11 +20,14 @@
+   input  logic        rst,
+ 
+   input  logic [15:0] interval,
++  input  logic        active,
+ 
+   output logic        init_active,
+   output logic        init_tags,
+@@ -17,11 +21,14 @@
    output logic [5:0]  tag_set,
    input  logic        tag_slot_free,
    input  logic        tag_done,
@@ -101,7 +154,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
    input  logic        data_error,
  
    input  logic [1:0]  fill_write,
-@@ -43,6 +49,8 @@
+@@ -43,6 +50,8 @@
    logic        fill_hit_row;
    logic        idle_seen;
    logic        advance;
@@ -110,7 +163,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
  
    // Walk over the tag sets, then over the bank rows with the banks alternating
    logic       target_tag;
-@@ -52,6 +60,9 @@
+@@ -52,6 +61,9 @@
    logic       due;
    logic       rewrite;
    logic       last_position;
@@ -120,13 +173,13 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
  
    always_comb begin
      init_active = state == STATE_INIT;
-@@ -62,7 +73,12 @@
+@@ -62,7 +74,12 @@
      tag_set = position[5:0];
      bank_row = bank_position[8:1];
      target_free = target_tag ? tag_slot_free : bank_free[target_bank];
 -    due = state == STATE_IDLE && interval != '0 && idle_count >= interval - 16'd1;
-+    forced = overdue && interval != '0;
-+    due = state == STATE_IDLE && interval != '0 && (forced || idle_count >= interval - 16'd1);
++    forced = overdue && active;
++    due = state == STATE_IDLE && active && (forced || idle_count >= interval - 16'd1);
 +    read_start = due && target_free;
 +    period_end = force_count == (target_tag ? 11'd1023 : 11'd2047);
 +    tag_force = state == STATE_IDLE && forced && target_tag;
@@ -134,13 +187,13 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
      rewrite = state == STATE_CHECK && data_error && !fill_hit_row;
      tag_request = due && target_tag;
      bank_request[0] = ((due && !target_tag) || rewrite) && !target_bank;
-@@ -78,6 +94,21 @@
+@@ -78,6 +95,21 @@
      // Idle cycles are counted one cycle late, off the issue path
      idle_seen <= target_free;
  
 +    // Cycles since the last read. The overdue flag stays set until the walk steps, so a read
 +    // or rewrite that a fill or a tag write turned away is forced again at once.
-+    if (rst || interval == '0) begin
++    if (rst || !active) begin
 +      force_count <= '0;
 +      overdue <= 1'b0;
 +    end else if (read_start) begin
@@ -156,7 +209,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
      if (rst) begin
        state <= STATE_INIT;
        init_row <= '0;
-@@ -101,7 +132,10 @@
+@@ -101,7 +133,10 @@
          STATE_TAG: begin
            idle_count <= '0;
            if (tag_done) begin
@@ -168,7 +221,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
              state <= STATE_IDLE;
            end
          end
-@@ -110,14 +144,16 @@
+@@ -110,14 +145,16 @@
            state <= STATE_CHECK;
          end
          STATE_CHECK: begin
