@@ -13,12 +13,13 @@ PLACED_DEF ?= $(FLOW_DIR)/4_place.def
 -include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include eco/eco.mk
 -include tools/tools.mk
 -include tools/scan_shift.mk
 -include tools/four_state.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth equiv equiv-synth bench early ci signoff
+.PHONY: synth equiv equiv-synth bench early ci signoff release
 
 synth: $(SYNTH_NETLIST)
 
@@ -40,6 +41,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
+	$(MAKE) eco-sources
+	signoff run -j 4 $(ECO_CONFIG) --only design,bench --out build/ci/eco_bench
 	$(MAKE) four-state four-state-bad
 	$(MAKE) synth
 	$(MAKE) place
@@ -47,25 +50,43 @@ ci:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad
 
-# Every level from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks, the hand-off views among them. Each runs even when
-# one before it failed, and the target fails if any did. SIGNOFF_FLAGS can
-# add --record.
+# Every level from a clean checkout to GDS: release 1.0 and the ECO of
+# release 1.1 on its routed database. Then both sign-off runs, side by
+# side, and the project's own checks on both layouts, the hand-off views
+# among them. Each runs even when one before it failed, and the target fails
+# if any did. SIGNOFF_FLAGS can add --record, and --release for the release
+# bars (make release).
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-floorplan-bad check-layout scan-shift scan-shift-bad \
   four-state four-state-netlist four-state-bad check-views check-views-bad
+SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) eco-layout
+	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
+	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/tegmine_tl1.log 2>&1 & base=$$!; \
+	signoff run -j 4 $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/tegmine_tl1_scrub_eco.log 2>&1 & eco=$$!; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	for target in $(OWN_CHECKS); do \
+	  echo "eco: $$target"; \
+	  $(MAKE) $(ECO_CHECK_VARS) $$target || failed="$$failed eco:$$target"; \
+	done; \
+	wait $$base || failed="$$failed sign-off"; \
+	cat $(SIGNOFF_LOGS)/tegmine_tl1.log; \
+	wait $$eco || failed="$$failed eco:sign-off"; \
+	cat $(SIGNOFF_LOGS)/tegmine_tl1_scrub_eco.log; \
 	$(MAKE) worst-paths || failed="$$failed worst-paths"; \
+	$(MAKE) $(ECO_CHECK_VARS) worst-paths || failed="$$failed eco:worst-paths"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: the sign-off command and every own check passed"
+	echo "make signoff: both sign-off runs and every own check passed"
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 # Five worst setup paths at SS and hold paths at FF of the sign-off run,
 # timed again with its layout and parasitics so that wire delay shows

@@ -14,6 +14,11 @@ floorplan: $(FLOW_DIR)/2_3_grid.odb
 place: $(FLOW_DIR)/4_place.odb
 flow-ci: place check-floorplan check-floorplan-bad
 
+# With FLOW_CHECK_ONLY set, no stage rule is defined, so the checks below
+# can read a layout that another script built (the ECO's) in FLOW_DIR
+# without ever starting a stage there.
+ifndef FLOW_CHECK_ONLY
+
 # A stage runs again only when the content of one of its inputs changed:
 # each stage's inputs are summed into a file that is rewritten only when the
 # sum differs, and the stage depends on that file alone.
@@ -42,19 +47,24 @@ $(eval $(call flow_stage,4_place,flow/4_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_s
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;
 $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb ;
 
+endif
+
 flow-inputs:
 
 # Floorplan and scan targets on the placed design
 FLOW_CHECK = python3 flow/check_floorplan.py --lef-dir $(FLOW_PLATFORM)/lef --flow flow
 
-check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/4_place.def
-	$(FLOW_CHECK) --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/4_place.def
+FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
+CHECKED_DEF ?= $(FLOW_DIR)/4_place.def
+
+check-floorplan: $(FLOORPLAN_DEF) $(CHECKED_DEF)
+	$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(CHECKED_DEF)
 
 # The same check must fail on a layout that breaks the targets, and on this
 # floorplan drawn on the earlier 3.885:1 die
-OLD_DIE = build/pd/old_die.def
+OLD_DIE ?= build/pd/old_die.def
 
-check-floorplan-bad: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/4_place.def
+check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	@if $(FLOW_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; then \
 	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; \
 	else \
@@ -62,7 +72,7 @@ check-floorplan-bad: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/4_place.def
 	fi
 	@mkdir -p $(dir $(OLD_DIE))
 	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 415368 106920 ) ;/' $< > $(OLD_DIE)
-	@$(FLOW_CHECK) --floorplan $(OLD_DIE) --placed $(FLOW_DIR)/4_place.def > $(OLD_DIE:.def=.log); \
+	@$(FLOW_CHECK) --floorplan $(OLD_DIE) --placed $(CHECKED_DEF) > $(OLD_DIE:.def=.log); \
 	if [ $$? -ne 0 ] && grep -q "^FAIL  floorplan: die aspect ratio" $(OLD_DIE:.def=.log); then \
 	  echo "check-floorplan-bad: the check failed on the 415.368 x 106.92 um die, as it must"; \
 	else \
@@ -92,6 +102,7 @@ gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 FLOW_CLOCKED := flow/corners.tcl $(FLOW_COMMON)
+ifndef FLOW_CHECK_ONLY
 $(eval $(call flow_stage,5_cts,flow/5_cts.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/4_place.odb))
 $(eval $(call flow_stage,6_route,flow/6_route.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/5_cts.odb))
 $(eval $(call flow_stage,6_eco,flow/6_eco.tcl $(FLOW_CLOCKED) $(FLOW_DIR)/6_route.odb))
@@ -117,6 +128,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/merge_gds.py
 	@echo "gds: $@, log in $(FLOW_DIR)/logs/merge_gds.log"
 	@klayout -zz -r flow/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=$< -rd gds=$@ \
 	  > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+endif
 
 # The specification's clock and cell-share targets on the final layout,
 # each also run once on a bad case that must fail it

@@ -1,0 +1,68 @@
+# Tegmine-TL1 release 1.1: the forced scrub, a functional ECO on release
+# 1.0's routed database
+
+include = "signoff/tegmine_tl1.limits.toml"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/tegmine_tl1.v"
+def = "build/eco/flow/6_final.def"
+gds = "build/eco/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# SRAM macros, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the two-flop synchronizer of u_reset"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and the chains are stitched by location after the first global placement; the ECO stitches its new flops into the nearest chains"
+
+# Start: release 1.0's routed database
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on the signed-off layout of release 1.0"
+
+# Longest time between two steps of the walk under full load, at the
+# specification's bounds (Forced scrub, Cost and bound): 2,048 cycles of
+# force count, 4 from read to step, and the cycles that fill beats or
+# completions take
+[[goal]]
+figure = "bench_scrub_bank_step_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_scrub_copy_step_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_scrub_tag_step_cycles"
+max = 1075
