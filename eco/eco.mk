@@ -33,7 +33,7 @@ $(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
 # enters (substitution points), and the fan-in cones of the patched netlist
 # for the endpoints that those leave changed
 $(ECO_DIR)/patch.tcl: flow/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_NETLIST)
-	python3 flow/eco_patch.py --start $(FLOW_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py --start $(FLOW_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 	  --liberty-dir $(FLOW_PLATFORM)/lib/NLDM --lef-dir $(FLOW_PLATFORM)/lef \
 	  --tcl $@ --report $(ECO_DIR)/patch.rpt
 

@@ -163,40 +163,41 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
  
    // Walk over the tag sets, then over the bank rows with the banks alternating
    logic       target_tag;
-@@ -52,6 +61,9 @@
+@@ -52,6 +61,8 @@
    logic       due;
    logic       rewrite;
    logic       last_position;
 +  logic       forced;
-+  logic       read_start;
 +  logic       period_end;
  
    always_comb begin
      init_active = state == STATE_INIT;
-@@ -62,7 +74,12 @@
+@@ -62,7 +73,11 @@
      tag_set = position[5:0];
      bank_row = bank_position[8:1];
      target_free = target_tag ? tag_slot_free : bank_free[target_bank];
 -    due = state == STATE_IDLE && interval != '0 && idle_count >= interval - 16'd1;
 +    forced = overdue && active;
 +    due = state == STATE_IDLE && active && (forced || idle_count >= interval - 16'd1);
-+    read_start = due && target_free;
-+    period_end = force_count == (target_tag ? 11'd1023 : 11'd2047);
++    period_end = force_count == (target_tag ? 11'd1019 : 11'd2043);
 +    tag_force = state == STATE_IDLE && forced && target_tag;
 +    bank_hold = forced && ((state == STATE_IDLE && !target_tag) || state == STATE_CHECK);
      rewrite = state == STATE_CHECK && data_error && !fill_hit_row;
      tag_request = due && target_tag;
      bank_request[0] = ((due && !target_tag) || rewrite) && !target_bank;
-@@ -78,6 +95,21 @@
+@@ -78,6 +93,24 @@
      // Idle cycles are counted one cycle late, off the issue path
      idle_seen <= target_free;
  
-+    // Cycles since the last read. The overdue flag stays set until the walk steps, so a read
-+    // or rewrite that a fill or a tag write turned away is forced again at once.
++    // Idle cycles since the last read, counted from the state rather than the read itself to
++    // keep the bank's free test off this path. The count starts four cycles after a read, so
++    // the end counts are 1,019 and 2,043 for a forced read 1,024 or 2,048 cycles after the last
++    // one. The overdue flag stays set until the walk steps, so a read or rewrite that a fill or
++    // a tag write turned away is forced again at once.
 +    if (rst || !active) begin
 +      force_count <= '0;
 +      overdue <= 1'b0;
-+    end else if (read_start) begin
++    end else if (state != STATE_IDLE) begin
 +      force_count <= '0;
 +    end else if (!overdue) begin
 +      if (period_end) begin
@@ -209,7 +210,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
      if (rst) begin
        state <= STATE_INIT;
        init_row <= '0;
-@@ -101,7 +133,10 @@
+@@ -101,7 +134,10 @@
          STATE_TAG: begin
            idle_count <= '0;
            if (tag_done) begin
@@ -221,7 +222,7 @@ diff -ruN a/rtl/tl1_scrubber.sv b/rtl/tl1_scrubber.sv
              state <= STATE_IDLE;
            end
          end
-@@ -110,14 +145,16 @@
+@@ -110,14 +146,16 @@
            state <= STATE_CHECK;
          end
          STATE_CHECK: begin

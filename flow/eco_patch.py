@@ -1358,6 +1358,8 @@ def main():
     parser.add_argument("--words", type=int, default=4096, help="random patterns in 64-bit words")
     parser.add_argument("--tries", type=int, default=3,
                         help="closest start nets tried at each substitution point, 0 for cone copies alone")
+    parser.add_argument("--block", action="append", default=[], metavar="NET",
+                        help="start net never used as a substitution point")
     parser.add_argument("--drop-edit", type=int, metavar="N",
                         help="leave out the Nth connection before the self-check, which must then fail")
     arguments = parser.parse_args()
@@ -1411,7 +1413,7 @@ def main():
     # of patterns, so one that the self-check at another seed finds wrong is
     # blocked, with every other whose fan-out reaches the same endpoints, and
     # the patch is made again.
-    blocked = set()
+    blocked = set(arguments.block)
     for attempt in range(1, ATTEMPTS + 1):
         working = start.copy()
         patch = Patch(working, new, library, Connectivity(working, library), new_connectivity,
@@ -1444,14 +1446,17 @@ def main():
             break
         for problem in problems:
             print(f"ERROR: {problem}", file=sys.stderr)
+        # Of the substitutions whose fan-out reaches a failing endpoint, the
+        # last one kept is blocked: it was judged with the others in place
         failing = {endpoint_pin(key) for key in differ}
-        culprits = {target for target, *_ in substitution.accepted
-                    if fanout_pins(start, start_connectivity, library, target) & failing}
+        culprits = [target for target, *_ in substitution.accepted
+                    if fanout_pins(start, start_connectivity, library, target) & failing]
         if arguments.drop_edit or not culprits or len(problems) > len(differ):
             print("self-check failed, nothing written", file=sys.stderr)
             return 1
-        print(f"attempt {attempt}: self-check failed, substitutions at {' '.join(sorted(culprits))} blocked")
-        blocked |= culprits
+        print(f"attempt {attempt}: self-check failed, substitution at {culprits[-1]} blocked "
+              f"(fan-out of {' '.join(culprits)} reaches the failing endpoints)")
+        blocked.add(culprits[-1])
     else:
         print("self-check failed after every attempt, nothing written", file=sys.stderr)
         return 1

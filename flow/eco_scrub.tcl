@@ -381,6 +381,47 @@ route_changed $pins_before $cells_before edits
 set figures_edits [extracted_figures eco_edits]
 puts "after the edits: $figures_edits"
 
+# Threshold swaps
+# A cell keeps its place and footprint when it changes from LVT to SLVT, so
+# the swap needs no new route. Repair may not size start cells, so the
+# cells of paths that still miss the setup margin after it are swapped, a
+# round of the worst paths at a time, flops and clock cells aside.
+proc swap_to_slvt {margin} {
+  set swapped {}
+  for {set round 0} {$round < 30} {incr round} {
+    set changed 0
+    foreach path [sta::find_timing_paths -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1] {
+      if {[get_property $path slack] >= $margin} {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          set untouchable [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster $twin
+          $inst setDoNotTouch $untouchable
+          lappend swapped [$inst getName]
+          incr changed
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # Timing repair on the extracted wires
 # Margins as in the timing ECO stage of release 1.0: sign-off's 5 ps of
 # hold plus the 2.1 ps that the flow reads better, and 10 ps of setup.
@@ -398,6 +439,8 @@ foreach inst $start_cells {
 if {[dict get $figures_edits setup_wns_ss_ps] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+set swapped [swap_to_slvt $setup_margin]
+puts "threshold swaps: [llength $swapped] cells from LVT to SLVT, setup at SS [format %.1f [worst_slack -max -corner ss]] ps"
 repair_hold $hold_margin
 pad_hold_misses $hold_margin
 foreach inst $start_cells {
