@@ -18,6 +18,10 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-patch: $(ECO_DIR)/patch.tcl
 eco-layout: $(ECO_FLOW_DIR)/6_final.gds
 
+# The build rules stay out of the sub-make that runs the own checks on the
+# ECO's layout, where FLOW_DIR is the ECO's folder
+ifndef FLOW_CHECK_ONLY
+
 # Patched copies of the RTL and the bench
 $(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
 	@rm -rf $(ECO_SRC)
@@ -29,12 +33,18 @@ $(ECO_SOURCES): $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
 	@touch $@
 	@echo "eco: $(ECO_PATCHES) applied under $(ECO_SRC)"
 
+# Substitution points that the random values passed and the sign-off
+# command's equivalence check failed. With _028424_ the main copy's two
+# reading flags and six SRAM chip enables differed from the patched RTL in
+# states that the patterns never drew.
+ECO_BLOCKED = _028424_
+
 # Netlist edits on release 1.0's routed netlist: new logic where the change
 # enters (substitution points), and the fan-in cones of the patched netlist
 # for the endpoints that those leave changed
 $(ECO_DIR)/patch.tcl: flow/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_NETLIST)
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --start $(FLOW_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
-	  --liberty-dir $(FLOW_PLATFORM)/lib/NLDM --lef-dir $(FLOW_PLATFORM)/lef \
+	  --liberty-dir $(FLOW_PLATFORM)/lib/NLDM --lef-dir $(FLOW_PLATFORM)/lef $(addprefix --block ,$(ECO_BLOCKED)) \
 	  --tcl $@ --report $(ECO_DIR)/patch.rpt
 
 # The ECO stage on the routed database, then the finishing stage of
@@ -61,6 +71,8 @@ $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.sp
 $(ECO_FLOW_DIR)/6_final.gds: $(ECO_FLOW_DIR)/6_final.def flow/merge_gds.py
 	@klayout -zz -r flow/merge_gds.py -rd platform=$(FLOW_PLATFORM) -rd def=$< -rd gds=$@ \
 	  > $(ECO_FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/logs/merge_gds.log; exit 1; }
+
+endif
 
 # The patched bench alone, as CI runs it
 eco-bench: $(ECO_SOURCES)

@@ -346,20 +346,32 @@ class Values:
 def leaf_value(key, seed, words):
     """Random words for a leaf, the same for its key in every netlist.
 
-    Half the words are uniform. In each group of the other half every leaf
-    leans one way (a one in 4 to 64 chance of a one, or of a zero), so that
-    wide compares match and counters fill. We saw the two syntheses differ
-    where two ways of the tag compare hit at once, which uniform patterns
-    never reach.
+    A quarter of the words are uniform. In the next quarter every bus (the
+    leaves of one name but for their last index) is all zeros, all ones or
+    uniform, the same for all its bits, so that compares of a whole register
+    with a constant come true together; a patch that differed only where an
+    interval register was zero and a counter all ones passed the other
+    patterns. In each group of the other half every leaf leans one way (a
+    one in 4 to 64 chance of a one, or of a zero), so that wide compares
+    match and counters fill. We saw the two syntheses differ where two ways
+    of the tag compare hit at once, which uniform patterns never reach.
     """
     digest = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=16).digest(), "little")
     rng = np.random.default_rng([seed, digest])
+    indices = list(re.finditer(r"\\?\[\d+\\?\]", key))
+    bus = key[:indices[-1].start()] + key[indices[-1].end():] if indices else key
+    bus_digest = int.from_bytes(hashlib.blake2b(bus.encode(), digest_size=16).digest(), "little")
+    bus_rng = np.random.default_rng([seed, bus_digest, 1])
     half = words // 2
+    quarter = half // 2
     group = half // 8
     uniform = np.frombuffer(rng.bytes(8 * half), np.uint64)
+    forced = np.frombuffer(bus_rng.bytes(8 * quarter), np.uint64)
+    ones = np.frombuffer(bus_rng.bytes(8 * quarter), np.uint64)
+    whole = (uniform[quarter:] & ~forced) | (forced & ones)
     leaning = np.bitwise_and.accumulate(np.frombuffer(rng.bytes(8 * 6 * group), np.uint64).reshape(6, group))
     zeros = [leaning[inputs - 1] for inputs in (2, 3, 4, 6)]
-    return np.concatenate([uniform] + zeros + [~part for part in zeros])
+    return np.concatenate([uniform[:quarter], whole] + zeros + [~part for part in zeros])
 
 
 def simulate(netlist, library, connectivity, seed, words, leaf_bits):

@@ -142,6 +142,7 @@ CELL_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_22012
 CELL_CHECK = python3 scripts/cell_share.py $(CELL_LEFS)
 
 check-clock: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@for corner in SS FF; do \
 	  CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_SDC=$(FLOW_SDC) \
 	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt \
