@@ -253,3 +253,94 @@ partner word from allocation   a completion write restores the partner way's    
 merge waits on landed beats    a merge waits on beats that already landed and    bench run ``test=directed`` (64 variants of
                                the queue deadlocks                               distance and L2 delay, with the watchdog)
 ============================== ================================================ =============================================
+
+Forced scrub (release 1.1)
+--------------------------
+
+The change of release 1.1, a forced scrub that bounds the walk under full
+load, was reviewed in the same way before it was built, against the
+released specification, interface and RTL of the scrubber, intake, tag
+lookup and banks. Cycle numbers in the failing cases are readings of the
+released RTL, not simulation. The covering run is the bench run
+``test=scrub_force`` of the patched bench, whose three phases plant errors
+just ahead of the walk and then load the block with a request in every
+cycle. The run fails on release 1.0's RTL in all three phases and passes on
+release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - S1
+     - Hits in every cycle. A one-cycle hold of the intake frees the compare
+       cycle three cycles later, where a bank scrub could read, but its
+       rewrite needs the bank two cycles after that, when the next request
+       reads. The rewrite is refused, the walk does not advance, and every
+       later forced read of the row raises another level 1 event without
+       rewriting it. A figure of the time between scrub reads would still
+       look right.
+     - serious
+     - A forced bank scrub takes the bank port for its read cycle and its
+       rewrite cycle by withholding the order queue's credit. The bench
+       figure is the longest time between two steps of the walk, not between
+       reads.
+     - ``test=scrub_force`` phase a: a single-bit error in words that no
+       request reads, both copies, a request every cycle after a miss; each
+       corrected event within the bound and a clean later read of the word
+       (``FIGURE scrub_bank_step_cycles 2052``, bound 2,056)
+   * - S2
+     - The main copy alone holds a single-bit error in a bank row. Its scrub
+       must rewrite and is refused the bank, so it stays, while the checker
+       finds nothing and advances. The walks part, the copies take forced
+       slots in different cycles, and the comparator reports level 3 for a
+       corrected one-copy error.
+     - serious
+     - Every decision that can hold a request or a read depends only on
+       state that both copies share. A bank row is passed only when its
+       rewrite cycle found the bank free, whatever the ECC result, and a
+       stale tag scrub is read again.
+     - ``test=scrub_force`` phase b: the same with the error in one copy
+       alone, each copy in turn, expecting that copy's level 1 event and no
+       level 3 report (``FIGURE scrub_copy_step_cycles 2052``)
+   * - S3
+     - A stream that starts with a miss leaves about 40 reads in the order
+       queue. Once the beat lands, the head issues a read in every cycle, so
+       an intake bubble shortens the queue but never frees a bank cycle. The
+       first bank scrub comes after about 40 holds, some 41,000 cycles, and
+       every later miss builds the backlog again.
+     - serious
+     - The forced bank scrub holds the issue itself: no read goes to either
+       bank in its two cycles, whatever the queue holds.
+     - ``test=scrub_force`` phases a and b start the load with a miss, so
+       the queue holds a backlog when the forced reads come
+   * - S4
+     - With every miss entry busy, reads replay from the window and take the
+       index slot in every cycle while ``req_ready`` is already low, so an
+       intake hold frees nothing. A completion or waiting invalidation can
+       also take the freed slot, losing a whole force period.
+     - serious
+     - A forced tag scrub ranks after completions and a waiting
+       invalidation and ahead of requests and replays, and tries again in
+       the next cycle if it lost the slot.
+     - ``test=scrub_force`` phase c: tag sets overdue during a replay burst
+       with all 22 miss entries busy, the held beats released just before
+       the next set falls due (``FIGURE scrub_tag_step_cycles 1031``, bound
+       1,032 to 1,055 by the completions in the way)
+   * - S5
+     - The released scrubber counts only cycles in which its target was
+       free, so under full load it never falls due, and a trigger built on
+       that count never fires. Counting forced cycles instead gives
+       256 x 1,024 cycles a target at the reset interval, 151 ms a walk,
+       and a bench run far past its time limit.
+     - serious
+     - The forced scrub falls due a fixed number of clock cycles after the
+       last scrub read, 1,024 for a tag set and 2,048 for a bank row, at any
+       interval other than 0. A walk under full load takes about 1.11
+       million cycles.
+     - the specification's derivation (Forced scrub, Cost and bound), and
+       the bench figures' goals in the ECO's sign-off configuration

@@ -307,9 +307,18 @@ bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
   tag operation takes the lookup pipeline; a bank row is free when no fill
   writes that bank and no read goes to either bank. It rewrites a row in
   which it found an error, unless a fill or tag write reached it after the
-  scrub read, in which case the rewrite is dropped. It never delays a
-  response. Note that with a request in every cycle the walk stops until
-  the traffic pauses.
+  scrub read, in which case the rewrite is dropped.
+* In release 1.1, a scrub read that has not come within 1,024 cycles of the
+  last one (tag set) or 2,048 cycles (bank row) is forced, whatever the
+  interval, as long as the interval is not 0. Under full load the interval
+  register therefore sets nothing: the walk advances one tag set per
+  1,024 cycles and one bank row per 2,048 cycles, plus any cycles that fills
+  take, and a whole walk takes about 1.11 million cycles. Under lighter load the interval acts as
+  before and the forced read comes only when the free cycles run short. A
+  forced read delays requests and responses as described under Requests
+  that wait for the scrubber. In release 1.0 the scrubber never delays a
+  response, and with a request in every cycle its walk stops until the
+  traffic pauses.
 
 Fault reports
 -------------
@@ -415,7 +424,9 @@ the outcome is as follows.
   way of a set is needed, the lookup waits.
 * A fill beat and a read of the same bank in one cycle: the fill is written
   first and the read follows; the read's response keeps its place in order.
-* A fill or read and a scrub of one bank: the scrub waits.
+* A fill or read and a scrub of one bank: the scrub waits, unless it is
+  forced (release 1.1). A forced bank scrub waits for a fill but holds
+  every read, as described under Requests that wait for the scrubber.
 * A scrub rewrite and a fill to the same row: the fill wins and the
   rewrite is dropped.
 * A tag write to the set of a lookup at any time from its tag read until it
@@ -429,6 +440,36 @@ the outcome is as follows.
 * Several error events in one cycle: they are queued uncorrectable first,
   then data before tag, by the rule under Fault reports.
 * A mismatch while an error report waits: the mismatch is reported first.
+
+Requests that wait for the scrubber
+-----------------------------------
+
+Release 1.1 changes only the timing of ``req_ready``, ``resp_valid`` and the
+response stream, and only when a scrub read is forced. Data, order, error
+reports and every other port behave as in release 1.0. Nothing waits while
+the interval is 0, or while the block has spare cycles for the scrubber at
+its interval.
+
+* Forced tag read. In the cycle it takes the index slot, the request at the
+  head of the request window (a new request or a replay) is not looked up
+  and waits one cycle, as behind a fill completion. If the window is full,
+  ``req_ready`` stays low for that cycle. A completion or a waiting
+  invalidation in that cycle goes first and the scrub takes the next slot.
+  This happens at most once per 1,024 cycles.
+* Forced bank read. No read is issued to either bank in the cycle of the
+  scrub read and in its rewrite cycle two cycles later. The response stream
+  then has a gap of one cycle for each, and reads queue behind them, so
+  ``req_ready`` can fall when the queues fill. A fill beat to the scrubbed
+  bank in the read cycle delays the read by a cycle and the hold lasts one
+  cycle more. This happens at most twice per 2,048 cycles, plus once more for
+  each such fill beat.
+* A forced read whose row must be read again (a fill took the bank in its
+  rewrite cycle, or a tag write made the tag scrub stale) repeats at once,
+  with the same waits.
+
+At full load the request stream loses at most one cycle in 1,024 on
+average, so the sustained hit rate stays at least 31.97 bytes per cycle.
+An uncontended hit still takes 7 cycles.
 
 Scan
 ----

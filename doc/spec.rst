@@ -456,17 +456,95 @@ rewrite is dropped if a fill wrote that row at edge r + 2. If a fill or a
 read takes the bank in the rewrite cycle, the walk does not advance and the
 row is read again later.
 
-The scrubber takes only free slots and cycles and never delays a request or
-a fill.
+In release 1.0 the scrubber takes only free slots and cycles and never
+delays a request or a fill. Under a request in every cycle its target is
+never free, so the walk stops until the traffic pauses, and a word that no
+request reads is never checked.
+
+Forced scrub (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 bounds the time between two steps of the walk at any load. A
+force count counts the cycles in which the scrubber waits for its next
+target. It starts four cycles after each read, forced or not, when the
+scrubber is back waiting, and is held at 0 while the interval is 0. Its end
+counts (1,019 and 2,043) put the forced read 1,024 cycles after the last
+read for a tag target and 2,048 cycles after it for a bank target. The
+target is then overdue and stays so until the walk steps past it. The
+count starts from the scrubber's state rather than from the read itself so
+that the bank's free test, which comes late through the read issue, stays
+off its path. For the same reason the intake keeps a flag beside the
+interval register that is set when the interval is not 0. The idle count and the interval still act as before, so
+in a block with spare cycles the walk goes at the interval's pace and the
+force count never runs out.
+
+A forced tag read takes the index slot ahead of requests, replays included,
+but after fill completions and a waiting invalidation. If one of those takes
+the slot, the scrub tries again in the next cycle. The request it displaces
+stays in the request window, as behind a completion.
+
+A forced bank read takes the bank port itself in its read cycle r and in
+its rewrite cycle r + 2. No read is issued to either bank in those two
+cycles, whatever the order queue holds, because the credit to the order
+queue is withheld. An intake bubble alone would not do, because after a miss
+the order queue holds a backlog that issues a read in every cycle. Fills keep
+their priority. A fill beat that takes the target bank in cycle r moves the
+read to the next cycle, and the reads stay held.
+
+The walk's steps depend only on state that both copies share. A bank row is
+passed only when its rewrite cycle found the bank free of fills and reads,
+whether or not the row needed a rewrite. Otherwise it is read again at once
+if it was overdue, or after the next interval if not. A tag scrub made stale
+by a tag write to its set is read again in the same way. In release 1.0 the
+walk moved on after a clean read even when the bank was taken, so a
+single-bit error in one copy could split the walks. With forced reads that
+would put the copies' holds in different cycles and raise a level 3
+mismatch for a corrected error.
+
+Cost and bound
+^^^^^^^^^^^^^^
+
+At full load a forced tag read costs the request stream one index slot per
+1,024 cycles, and a forced bank read two issue cycles per 2,048 cycles. Both
+are one cycle in 1,024, so the sustained hit workload still returns at
+least 32 x 1,023 / 1,024 = 31.97 bytes per cycle, above the 31.9 goal. The
+forced scrub never acts in an uncontended hit, which keeps its latency at 7
+cycles.
+
+Under a request in every cycle the time between two steps of the walk is
+made up as follows. A step comes a fixed number of cycles after its read,
+so the time between two steps is the time between their reads.
+
+========================================= ================ ================
+Part                                      Tag set (cycles) Bank row (cycles)
+========================================= ================ ================
+forced read, after the last read           1,024            2,048
+slots or bank cycles taken by others       completions and  fill beats on
+                                           one invalidation the target bank
+========================================= ================ ================
+
+Completions and fill beats come only from misses in flight, at most
+``MISS_ENTRIES`` = 22 lines with two beats each, so they add at most about
+45 cycles, and a fill beat that takes the bank in a rewrite cycle costs one
+more read. The bound is therefore about 1,075 cycles for a tag set and
+2,100 cycles for a bank row. A whole walk under full load takes
+64 x 1,024 + 512 x 2,048 = 1,114,112 cycles, about 1.11 ms at 1 GHz, when
+no fill gets in the way. The testbench run ``test=scrub_force`` measures the
+longest time between two steps in each of its three phases and holds it to
+these bounds.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The RTL as built has these weaknesses.
 
-* The scrubber halts under a request in every cycle. A tag target never gets
-  the index slot, and because the walk goes strictly in order, the whole
-  walk waits until the traffic pauses.
+* Release 1.0's scrubber halts under a request in every cycle. A tag target
+  never gets the index slot, and because the walk goes strictly in order,
+  the whole walk waits until the traffic pauses. Release 1.1 removes this
+  with the forced scrub, at the cost of one request cycle in 1,024.
+* The force periods are fixed. Under full load a whole walk takes about
+  1.11 ms whatever the interval, and a word can hold an upset that long
+  before the scrubber checks it.
 * A tag error that stays in the macro is reported on every lookup of its
   set until the word is rewritten, and every report is counted. One flipped
   tag bit can give many level 1 reports before the scrubber reaches it.
@@ -1010,7 +1088,18 @@ Run                       Cases
                           case of finding L6 of the Tegmine-TL1 design review, a loss report,
                           normal reporting afterwards, masked events, a random burst, the lost
                           count's saturation and two uncorrectable arrivals in one cycle
+``test=scrub_force``      release 1.1 only: errors planted just ahead of the walk, then a request
+                          in every cycle, in three phases (bank rows in both copies after a miss,
+                          bank rows in one copy at a time, tag sets behind a replay burst with
+                          every miss entry busy), each with the longest time between two steps
+                          of the walk (``FIGURE scrub_bank_step_cycles``,
+                          ``scrub_copy_step_cycles``, ``scrub_tag_step_cycles``)
 ========================= ==========================================================================
+
+Release 1.1's bench is release 1.0's with a patch (see Release 1.1 below).
+It holds the sign-off command's limit of twelve runs by running the two
+random seeds in one run (``test=random +seed=1 +seeds=2``), one after the
+other with a reset between, which checks everything the two runs checked.
 
 Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two
@@ -1102,3 +1191,57 @@ Release 1.0 was built from the changed RTL (run record "The 4:1 die, the
 event queue change and release 1.0"). With the outline as frozen, the
 changed netlist's 8,801.1 um2 of cells after the scan-flop swap fill the
 core to 53.16% at the floorplan, against 53.10% for the frozen netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the forced scrub (see Scrubber) to the block that release
+1.0 handed over, as a functional ECO on release 1.0's routed database.
+Release 1.0's RTL, bench, constraints and flow stay as they are, so that
+``make`` still builds its routed database. The RTL and bench changes are
+patches (``eco/rtl.patch``, ``eco/tb.patch``) that make applies to copies
+under ``build/eco/src``.
+
+The ECO is made in three steps.
+
+1. The patched RTL is synthesized with release 1.0's script.
+2. ``flow/eco_patch.py`` compares that netlist with release 1.0's routed
+   netlist. Registers keep their names, gates and nets do not, so the two
+   are simulated with the same random values on every register output,
+   port and macro output, and an endpoint (a register's D, a macro input,
+   an output port) whose values differ is changed. Where the change enters
+   the logic, a start net whose values come close to those of a new net is
+   given the new net's logic when that makes endpoints equal and breaks
+   none (a substitution point). The change to the order queue's credit, for
+   instance, reaches 1,123 registers of each copy through the queue's write
+   enables, and one substitution of a few gates at the credit net makes
+   them all equal. The cones of the endpoints still changed are copied,
+   gates left without loads are removed, and the result is checked again
+   on other random values. A substitution that this check finds wrong is
+   blocked and the patch is made again. The sign-off command's equivalence
+   check then proves the final netlist against the patched RTL.
+3. ``flow/eco_scrub.tcl`` applies the edits to release 1.0's routed
+   database. New cells are placed at the mean place of the cells they
+   connect to and legalized around the locked start cells. The 24 new flops
+   join the chain of the nearest start flop of their copy. The nets whose
+   pins changed are routed again, and timing is repaired on the extracted
+   wires with the start cells untouchable: repair may size new cells and
+   add buffers, and start cells on paths still under the setup margin
+   change from LVT to SLVT, which keeps their place and footprint. The
+   finishing stage of release 1.0 then fills the rows and writes the final
+   database, DEF and GDS.
+
+The size of the ECO is bounded as follows, and the bounds are goals of the
+ECO's sign-off configuration.
+
+===================== ======= ==============================================
+Figure                Bound   Basis
+===================== ======= ==============================================
+cells added           500     the patch's cells (376 with 24 new flops) and
+                              repair's buffers (about 20)
+cells removed         100     the patch's removed gates (79), each listed as
+                              an exception of the frozen placement
+cells moved           0       every start cell is locked
+cells resized         50      threshold swaps only (6 in the ECO stage)
+nets routed again     2,000   about four nets for each added cell
+===================== ======= ==============================================
