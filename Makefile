@@ -19,7 +19,7 @@ PLACED_DEF ?= $(FLOW_DIR)/4_place.def
 -include tools/four_state.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth equiv equiv-synth bench early ci signoff release
+.PHONY: synth equiv equiv-synth bench early ci signoff release record
 
 synth: $(SYNTH_NETLIST)
 
@@ -54,8 +54,8 @@ ci:
 # release 1.1 on its routed database. Then both sign-off runs, side by
 # side, and the project's own checks on both layouts, the hand-off views
 # among them. Each runs even when one before it failed, and the target fails
-# if any did. SIGNOFF_FLAGS can add --record, and --release for the release
-# bars (make release).
+# if any did. SIGNOFF_FLAGS can add --record, or --release for the release
+# bars (make release), which compare with the record and so can't write it.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-floorplan-bad check-layout scan-shift scan-shift-bad \
   four-state four-state-netlist four-state-bad check-views check-views-bad
@@ -86,7 +86,16 @@ signoff:
 	echo "make signoff: both sign-off runs and every own check passed"
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# The record that release runs compare with must come from a run of its
+# own. This one renews the recorded figures of both configurations on the
+# layouts already built, with the checks that give them.
+RECORD_CHECKS = design,bench,size,placement,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+record:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record_base
+	signoff run -j 4 $(ECO_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record_eco
 
 # Five worst setup paths at SS and hold paths at FF of the sign-off run,
 # timed again with its layout and parasitics so that wire delay shows
