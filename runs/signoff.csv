@@ -17,3 +17,24 @@ tegmine_tl1,setup_slack_ns,0.051635
 tegmine_tl1,synth_cells,52920
 tegmine_tl1,timed_endpoints,54758
 tegmine_tl1,wire_length_um,789565
+tegmine_tl1_scrub_eco,bench_cycles,5970
+tegmine_tl1_scrub_eco,bench_hit_bytes_per_cycle,31.968
+tegmine_tl1_scrub_eco,bench_hit_latency_cycles,7
+tegmine_tl1_scrub_eco,bench_mismatch_flag_cycles,2
+tegmine_tl1_scrub_eco,bench_miss_lines_per_cycle,0.2828
+tegmine_tl1_scrub_eco,bench_scrub_bank_step_cycles,2048
+tegmine_tl1_scrub_eco,bench_scrub_copy_step_cycles,2048
+tegmine_tl1_scrub_eco,bench_scrub_tag_step_cycles,1028
+tegmine_tl1_scrub_eco,cell_area_um2,9627.36
+tegmine_tl1_scrub_eco,core_area_um2,42096.5
+tegmine_tl1_scrub_eco,die_area_um2,44352.4
+tegmine_tl1_scrub_eco,excepted_endpoints,4
+tegmine_tl1_scrub_eco,exceptions,6
+tegmine_tl1_scrub_eco,hold_slack_ns,0.005607
+tegmine_tl1_scrub_eco,max_delays_ns,0.4
+tegmine_tl1_scrub_eco,period_ns,1
+tegmine_tl1_scrub_eco,power_mw,121.992
+tegmine_tl1_scrub_eco,setup_slack_ns,0.028175
+tegmine_tl1_scrub_eco,synth_cells,52652
+tegmine_tl1_scrub_eco,timed_endpoints,54862
+tegmine_tl1_scrub_eco,wire_length_um,797530
