@@ -65,9 +65,10 @@ def parse(block):
 
     if capture_latency is None:
         raise ValueError(f"path {start} to {end}: no capture clock pin")
-    if not any(not entry[0] for entry in data[:-1]):
-        raise ValueError(f"path {start} to {end}: no input pins in the report")
     cells = [entry for entry in data if entry[0]]
+    # A flop that drives the next one directly has no input pin between them
+    if len(cells) > 1 and not any(not entry[0] for entry in data[:-1]):
+        raise ValueError(f"path {start} to {end}: no input pins in the report")
     wire = sum(entry[1] for entry in data if not entry[0])
     delay = data[-1][2] - data[0][2] + data[0][1]
     return {
