@@ -7,9 +7,37 @@ These notes are for whoever places it, routes to it and times it. What the
 block does at its ports is in the interface document, and how it is built
 is in the specification.
 
-Release 1.0 is the clean build of commit c0ae4c0: ``make signoff`` in a
-fresh clone, which ended in SIGNOFF PASS with every own check passing. Every
-figure below comes from that build unless it says otherwise.
+Release 1.1 is commit ea30a92 (tag ``v1.1``), built in a clean clone of
+b785435, which holds the same RTL, patches, constraints, flow and sign-off
+configurations. It is release 1.0 (commit c0ae4c0) with the forced scrub
+added as an ECO on release 1.0's routed layout. Both configurations ended
+in SIGNOFF PASS with the release bars, and every own check passed on both
+layouts. Every figure below comes from release 1.1's build unless it says
+otherwise.
+
+Changes from release 1.0
+------------------------
+
+The block's outline, pins and abstract are release 1.0's: the release 1.1
+LEF and pin order file are equal to release 1.0's, byte for byte, and the
+ports, their layers and their budgets are unchanged. What changed is the
+timing of ``req_ready``, ``resp_valid`` and the response stream, and only
+when a scrub read is forced, as the interface document describes under
+Requests that wait for the scrubber.
+
+* A forced tag read holds the request at the head of the request window
+  for one cycle. This happens at most once per 1,024 cycles.
+* A forced bank read holds every read in its read cycle and in its rewrite
+  cycle two cycles later, so the response stream has up to two gaps of one
+  cycle. This happens at most once per 2,048 cycles, plus one cycle for each
+  fill beat that takes the scrubbed bank meanwhile.
+* With the scrub interval at 0, or with spare cycles for the scrubber at its
+  interval, nothing waits.
+
+At full load the request stream loses at most one cycle in 1,024 on
+average. Data, order, error reports and every other port behave as in
+release 1.0. The netlist, SPEF, timing models, GDS and scan chains are the
+ECO's, so they replace release 1.0's views as a set.
 
 Views
 -----
@@ -72,7 +100,7 @@ Power
 M9. The parent feeds them at those M9 shapes, from its bumps or its own
 top-metal grid. Static IR drop inside the block was 2.81% on ``VDD`` and
 2.52% on ``VSS`` with ideal supplies at the M9 pins, against the 3% limit,
-at the workload's power of 121.85 mW with the SRAM powers of the
+at the workload's power of 121.99 mW with the SRAM powers of the
 specification (estimate). The drop in the parent's own grid, from its bumps
 to the block's M9 pins, comes on top of that.
 
@@ -85,18 +113,22 @@ on the routed layout, is as follows.
 =========================== =========== ===========
 Figure                      SS          FF
 =========================== =========== ===========
-mean arrival at the flops   236.4 ps    140.0 ps
-latest flop                 297.3 ps    181.4 ps
-latest SRAM clock pin       291.0 ps    182.8 ps
-skew at the flops           48.9 ps     36.9 ps
+mean arrival at the flops   237.3 ps    140.6 ps
+latest flop                 306.5 ps    187.2 ps
+latest SRAM clock pin       291.5 ps    183.6 ps
+skew at the flops           56.4 ps     41.9 ps
 =========================== =========== ===========
 
-These are the clock check's figures (``make check-clock``) on the routed
-database, with the flow's extraction.
+These are the clock check's figures (``make check-clock``) on the ECO's
+routed database, with the flow's extraction. The latest flop is one of the
+ECO's new flops, which joins the clock net of a start flop of its module and
+stands further from that net's buffer, so insertion to the flops is 9 ps
+later than release 1.0's 297.3 ps and 6.5 ps over the specification's
+budget of 300 ps (the limit is 350 ps), and skew is 7.5 ps wider.
 
 The timing models carry these latencies in their arcs, because they were
 written with the tree propagated. The parent's tree should treat ``clk`` as
-a leaf with about 236 ps of insertion at SS (140 ps at FF), so that the block's port
+a leaf with about 237 ps of insertion at SS (141 ps at FF), so that the block's port
 registers see the clock at the same time as their partners outside.
 
 Timing
@@ -137,21 +169,21 @@ the register clock pin nearest the mean at every corner loaded. The
 generator runs that pick once, on the extracted final layout with SS and FF
 both loaded, and writes the pin by name. The header of each file names the
 pin and gives its arrival at both corners beside the registers' mean. In
-release 1.0 it is ``u_main.u_miss_tracker.lines[2][27]$_DFFE_PP_/CLK`` in
-both modes.
+release 1.1 it is ``u_main.u_miss_tracker.lines[9][11]$_DFFE_PP_/CLK`` in
+both modes (release 1.0's was ``u_main.u_miss_tracker.lines[2][27]$_DFFE_PP_/CLK``).
 
 ====== ============= ============ =====================
 Corner Early arrival Late arrival Mean of the registers
 ====== ============= ============ =====================
-SS     218.4 ps      254.4 ps     236.4 ps
-FF     130.0 ps      150.0 ps     140.0 ps
+SS     219.2 ps      255.3 ps     237.3 ps
+FF     130.6 ps      150.6 ps     140.6 ps
 ====== ============= ============ =====================
 
 Midway between early and late, the pin stands within 0.1 ps of the mean
 at both corners.
 
 In the scan shift constraints, the constant on ``scan_en`` is held on the
-SE pins of the 12,715 scan flops rather than on the port, and the pins of
+SE pins of the 12,741 scan flops rather than on the port, and the pins of
 the 40 clock gates stay free. The kit's clock gate has conditional clock
 arcs whose condition is true once SE is held at 1, and OpenSTA then turns
 off the gate's unconditional arc, so that no rising edge passes any gate.
@@ -171,8 +203,8 @@ these worst slacks at SS.
 ========== ========= ========
 Mode       Setup     Hold
 ========== ========= ========
-functional 48.5 ps   22.5 ps
-scan shift 100.3 ps  22.5 ps
+functional 24.0 ps   24.4 ps
+scan shift 99.4 ps   24.4 ps
 ========== ========= ========
 
 In shift mode the bound on ``rst_n`` is the worst setup path.
@@ -208,7 +240,7 @@ The models therefore carry the 5% derate and nothing else. They hold no
 clock uncertainty, so the parent applies its own. The parent must not
 derate the block's cell a second time, and can set a cell derate of 1.0 on
 its instance to avoid that. No port arc of the models passes through an
-SRAM, but the minimum period (940.5 ps at SS) also covers the paths into
+SRAM, but the minimum period (976.4 ps at SS) also covers the paths into
 and out of the SRAMs, whose timing rests on the SRAMs' typical-only
 Liberty views. Those paths are estimates, derated by 10% as the
 constraints do.
@@ -225,8 +257,9 @@ functional constraints. Each arc is read at a 40 ps clock slew and at its
 tables' own load and data slew points, and the check fails beyond 2 ps or
 1%, whichever is larger. The setup and hold figures leave out the clock
 uncertainty on both sides. Of the 24 arcs of each model, the worst
-differed by 0.59 ps at SS and 0.39 ps at FF. The models as the writer
-leaves them missed every clock-to-output arc, by up to 28.1 ps at SS.
+differed by 0.59 ps at SS and 0.38 ps at FF. The models as the writer
+leaves them missed every clock-to-output arc in release 1.0, by up to
+28.1 ps at SS.
 
 Test
 ----
@@ -239,20 +272,25 @@ inverted. The lengths come from the scan stage's record of the build.
 ===== ========= ======== =========
 Chain Region    Flops    Output
 ===== ========= ======== =========
-0-2   checker   817      inverted
+0-1   checker   817      inverted
+2     checker   830      same
 3     checker   816      same
 4-5   checker   817      inverted
 6     checker   816      same
 7     band      641      inverted
 8     band      640      same
 9-11  main      817      inverted
-12    main      816      same
-13-14 main      817      inverted
+12    main      820      same
+13    main      826      same
+14    main      817      inverted
 15    main      816      same
 ===== ========= ======== =========
 
-The scan shift simulation of the routed netlist (``make scan-shift``)
-shifted all 16 chains with no mismatch in release 1.0.
+Release 1.1's ECO stitched its 26 new flops into chains 2, 12 and 13, next
+to the nearest flop of their copy, which changed those chains' lengths and
+the polarity of chain 2. The ECO stage traces the chains again and writes
+their record. The scan shift simulation of the routed netlist (``make
+scan-shift``) shifted all 16 chains with no mismatch in SCAN_RESULT.
 
 In functional mode ``scan_out`` is the last flop of each chain and carries
 no meaning.

@@ -474,9 +474,9 @@ target is then overdue and stays so until the walk steps past it. The
 count starts from the scrubber's state rather than from the read itself so
 that the bank's free test, which comes late through the read issue, stays
 off its path. For the same reason the intake keeps a flag beside the
-interval register that is set when the interval is not 0. The idle count and the interval still act as before, so
-in a block with spare cycles the walk goes at the interval's pace and the
-force count never runs out.
+interval register that is set when the interval is not 0. The idle count
+and the interval still act as before, so in a block with spare cycles the
+walk goes at the interval's pace and the force count never runs out.
 
 A forced tag read takes the index slot ahead of requests, replays included,
 but after fill completions and a waiting invalidation. If one of those takes
@@ -515,13 +515,13 @@ Under a request in every cycle the time between two steps of the walk is
 made up as follows. A step comes a fixed number of cycles after its read,
 so the time between two steps is the time between their reads.
 
-========================================= ================ ================
-Part                                      Tag set (cycles) Bank row (cycles)
-========================================= ================ ================
-forced read, after the last read           1,024            2,048
-slots or bank cycles taken by others       completions and  fill beats on
-                                           one invalidation the target bank
-========================================= ================ ================
+====================================== ================== ==================
+Part                                   Tag set (cycles)   Bank row (cycles)
+====================================== ================== ==================
+forced read, after the last read       1,024              2,048
+slots or bank cycles taken by others   completions and    fill beats on the
+                                       one invalidation   target bank
+====================================== ================== ==================
 
 Completions and fill beats come only from misses in flight, at most
 ``MISS_ENTRIES`` = 22 lines with two beats each, so they add at most about
@@ -1056,6 +1056,13 @@ die                                       4:1, at most 44,600 um2  421.2 x 105.3
 The slack limits are the sign-off margins above, which are tighter than
 the requirement of no negative slack.
 
+Release 1.1's build, the ECO on that layout, read setup +28.2 ps at SS and
+hold +5.6 ps at FF at sign-off, 306.5 ps of insertion to the flops and
+291.5 ps to the SRAM clock pins at SS, 56.4 ps of skew at SS and 41.9 ps at
+FF, 2.80% hold buffers and 7.89% SLVT cells, with the die unchanged. The
+README's table and the run record "The forced scrub as an ECO, and release
+1.1" give the rest.
+
 Verification
 ------------
 
@@ -1222,7 +1229,7 @@ The ECO is made in three steps.
    check then proves the final netlist against the patched RTL.
 3. ``flow/eco_scrub.tcl`` applies the edits to release 1.0's routed
    database. New cells are placed at the mean place of the cells they
-   connect to and legalized around the locked start cells. The 24 new flops
+   connect to and legalized around the locked start cells. The 26 new flops
    join the chain of the nearest start flop of their copy. The nets whose
    pins changed are routed again, and timing is repaired on the extracted
    wires with the start cells untouchable: repair may size new cells and
@@ -1237,7 +1244,7 @@ ECO's sign-off configuration.
 ===================== ======= ==============================================
 Figure                Bound   Basis
 ===================== ======= ==============================================
-cells added           500     the patch's cells (376 with 24 new flops) and
+cells added           500     the patch's cells (376 with 26 new flops) and
                               repair's buffers (about 20)
 cells removed         100     the patch's removed gates (79), each listed as
                               an exception of the frozen placement

@@ -18,3 +18,11 @@ clean_build_77d5d09,runs/06_freeze_and_release.rst,MISS_ENTRIES=22,whole sign-of
 die41_frozen_rtl,runs/07_release_1_0.rst,MISS_ENTRIES=22,final and GDS,12.5,0.0,7.4,8,0,9629.7,frozen RTL on the 4:1 die; ECO not needed; sign-off setup +17.2 hold +7.6 ps (timing and layout groups)
 event_queue_route_stop,runs/07_release_1_0.rst,MISS_ENTRIES=22 event queue L6,global route,24.9,0.0,-6.4,11,,,route stage stopped: hold repair left three SRAM write data pins short
 release_1_0_c0ae4c0,runs/07_release_1_0.rst,MISS_ENTRIES=22 event queue L6,whole sign-off,49.5,0.0,7.1,4,0,9590.5,make signoff from a clean clone; SIGNOFF PASS (28 checks) and every own check; sign-off setup +51.6 hold +5.3 ps
+eco_cone_copies,runs/08_release_1_1.rst,forced scrub bf96987,ECO routed,-453.1,-606742.9,7.2,,0,,cone copies only: 3351 cells added and 3038 removed; copied synthesis logic on the queue's free count
+eco_substitutions,runs/08_release_1_1.rst,forced scrub bf96987,ECO routed,-112.6,-3834.3,7.0,,0,,substitution points: 260 cells added and 41 removed; interval zero test ahead of the tag select
+eco_interval_flag,runs/08_release_1_1.rst,forced scrub 259a4a4,ECO routed,-201.3,-24577.3,7.1,,0,,fill beat through the read issue into the force count; credit substitution blocked
+eco_one_block,runs/08_release_1_1.rst,forced scrub 259a4a4,ECO routed,-102.4,-4246.9,7.1,,0,,credit substitution kept; force count and intake injection paths; 114 threshold swaps in a trial gave -56.6
+eco_count_from_state,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO routed,20.5,0.0,7.2,,0,9627.9,8 threshold swaps; sign-off equivalence failed on 8 checker endpoints
+eco_whole_register_patterns,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO routed,28.3,0.0,7.2,,0,,6 threshold swaps; sign-off equivalence failed on 8 main copy endpoints (_028424_)
+eco_blocked_028424,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO final,23.7,0.0,7.1,,0,,14 threshold swaps; 397 cells added and 80 removed; sign-off equivalence and frozen pass
+release_1_1_b785435,runs/08_release_1_1.rst,forced scrub 66ed66a,whole sign-off,23.7,0.0,7.1,,0,9627.4,release build of b785435; SIGNOFF PASS tegmine_tl1_scrub_eco (30 checks) and tegmine_tl1 (29) with --release; own checks pass on both layouts; sign-off setup +28.2 hold +5.6 ps
