@@ -35,15 +35,15 @@
       "+test=workload",
       "+test=latency",
       "+test=miss_rate",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=backpressure",
       "+test=reset",
       "+test=ecc_data",
       "+test=ecc_tag",
       "+test=lockstep",
       "+test=directed",
-      "+test=event_loss"
+      "+test=event_loss",
+      "+test=scrub_force"
     ]
   },
   "spec": "doc/spec.rst",

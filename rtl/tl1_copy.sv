@@ -57,8 +57,11 @@ module tl1_copy
   logic        scrub_bank_write;
   logic [7:0]  scrub_bank_row;
   logic [1:0]  bank_free;
+  logic        scrub_tag_force;
+  logic        scrub_bank_hold;
   logic        data_error;
   logic [15:0] scrub_interval;
+  logic        scrub_active;
 
   // Intake to tag lookup
   logic        request_valid;
@@ -102,6 +105,7 @@ module tl1_copy
   logic [1:0]  poison_way;
   logic        slot_free;
   logic        scrub_done;
+  logic        scrub_dropped;
 
   // Injection and events
   logic        tag_inject_armed;
@@ -135,6 +139,7 @@ module tl1_copy
 
   // Issue and response
   logic         credit;
+  logic         issue_allowed;
   logic         issue_valid;
   logic [1:0]   issue_type;
   logic [5:0]   issue_id;
@@ -173,6 +178,7 @@ module tl1_copy
     .snapshot                 (snapshot),
     .snapshot_pop             (snapshot_pop),
     .scrub_interval           (scrub_interval),
+    .scrub_active             (scrub_active),
     .data_inject_armed        (data_inject_armed),
     .data_inject_word         (data_inject_word),
     .data_inject_mask         (data_inject_mask),
@@ -217,9 +223,11 @@ module tl1_copy
     .invalidate_set          (invalidate_set),
     .invalidate_way          (invalidate_way),
     .scrub_valid             (scrub_tag_request),
+    .scrub_force             (scrub_tag_force),
     .scrub_set               (scrub_tag_set),
     .slot_free               (slot_free),
     .scrub_done              (scrub_done),
+    .scrub_dropped           (scrub_dropped),
     .s2_line                 (s2_line),
     .s3_set                  (s3_set),
     .match_found             (match_found),
@@ -293,6 +301,9 @@ module tl1_copy
     .miss_id         (miss_id)
   );
 
+  // A forced bank scrub holds every read in its read and rewrite cycles
+  assign issue_allowed = credit && !scrub_bank_hold;
+
   tl1_order_queue #(
     .MISS_ENTRIES (MISS_ENTRIES),
     .QUEUE_DEPTH  (QUEUE_DEPTH)
@@ -316,7 +327,7 @@ module tl1_copy
     .beat_write   (|fill_write),
     .beat_id      (beat_id),
     .beat_number  (beat_number),
-    .credit       (credit),
+    .credit       (issue_allowed),
     .issue_valid  (issue_valid),
     .issue_type   (issue_type),
     .issue_id     (issue_id),
@@ -379,6 +390,7 @@ module tl1_copy
     .clk            (clk),
     .rst            (rst),
     .interval       (scrub_interval),
+    .active         (scrub_active),
     .init_active    (init_active),
     .init_tags      (init_tags),
     .init_row       (init_row),
@@ -386,10 +398,13 @@ module tl1_copy
     .tag_set        (scrub_tag_set),
     .tag_slot_free  (slot_free),
     .tag_done       (scrub_done),
+    .tag_dropped    (scrub_dropped),
+    .tag_force      (scrub_tag_force),
     .bank_request   (scrub_bank_request),
     .bank_write     (scrub_bank_write),
     .bank_row       (scrub_bank_row),
     .bank_free      (bank_free),
+    .bank_hold      (scrub_bank_hold),
     .data_error     (data_error),
     .fill_write     (fill_write),
     .fill_row       (fill_row)

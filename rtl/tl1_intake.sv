@@ -34,6 +34,7 @@ module tl1_intake
   input  logic         snapshot_pop,
 
   output logic [15:0]  scrub_interval,
+  output logic         scrub_active,
   output logic         data_inject_armed,
   output logic [1:0]   data_inject_word,
   output logic [71:0]  data_inject_mask,
@@ -170,6 +171,7 @@ module tl1_intake
 
     if (rst) begin
       scrub_interval <= 16'd256;
+      scrub_active <= 1'b1;
       fault_mask <= '0;
       data_inject_armed <= 1'b0;
       tag_inject_armed <= 1'b0;
@@ -177,6 +179,7 @@ module tl1_intake
     end else begin
       if (configure && register_number == 5'd0) begin
         scrub_interval <= register_value[15:0];
+        scrub_active <= register_value[15:0] != '0;
       end
       if (configure && register_number == 5'd1) begin
         fault_mask <= register_value[1:0];

@@ -34,9 +34,11 @@ module tl1_tag_lookup
   input  logic [1:0]           invalidate_way,
 
   input  logic                 scrub_valid,
+  input  logic                 scrub_force,
   input  logic [5:0]           scrub_set,
   output logic                 slot_free,
   output logic                 scrub_done,
+  output logic                 scrub_dropped,
 
   output logic [30:0]          s2_line,
   output logic [5:0]           s3_set,
@@ -139,7 +141,7 @@ module tl1_tag_lookup
     .write_data   (macro_write_data[1])
   );
 
-  // Index stage, in priority order
+  // Index stage, in priority order. An overdue scrub goes ahead of requests and replays.
   logic [1:0] requests_in_flight;
   logic       request_allowed;
   logic       invalidate_ready;
@@ -151,8 +153,8 @@ module tl1_tag_lookup
     request_allowed = request_valid && (queue_free > FREE_BITS'(requests_in_flight));
     invalidate_ready = invalidate_pending && !invalidate_in_flight;
 
-    request_take = !complete_valid && !invalidate_ready && request_allowed;
-    slot_free = !complete_valid && !invalidate_ready && !request_allowed;
+    request_take = !complete_valid && !invalidate_ready && request_allowed && !scrub_force;
+    slot_free = !complete_valid && !invalidate_ready && (!request_allowed || scrub_force);
     s0_valid = complete_valid || invalidate_ready || request_allowed || scrub_valid;
 
     s0_op = '0;
@@ -164,7 +166,7 @@ module tl1_tag_lookup
       s0_op.poison = complete_poison;
     end else if (invalidate_ready) begin
       s0_op = invalidate_op;
-    end else if (request_allowed) begin
+    end else if (request_allowed && !scrub_force) begin
       s0_op.kind = OP_REQUEST;
       s0_op.req_type = request_type;
       s0_op.addr = request_addr;
@@ -295,6 +297,7 @@ module tl1_tag_lookup
     poison = invalidate_done;
     poison_way = s3_op.way;
     scrub_done = s3_valid && s3_op.kind == OP_SCRUB;
+    scrub_dropped = scrub_done && stale;
 
     // Tag write of the acting operation
     write_target = allocate || complete_done || invalidate_done;

@@ -43,3 +43,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched by location after the first global placement"
+
+# Longest time between two steps of the scrub walk under full load, at the
+# specification's bounds (Forced scrub, Cost and bound): 2,048 cycles of
+# force count, 4 from read to step, and the cycles that fill beats or
+# completions take
+[[goal]]
+figure = "bench_scrub_bank_step_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_scrub_copy_step_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_scrub_tag_step_cycles"
+max = 1075
+
+# Power on the sustained hit workload (Power): 20% below release 1.1's
+# 121.99 mW, and the cells' own power, without the macros, 15% below its
+# 33.3 mW
+[[goal]]
+figure = "power_mw"
+max = 97.5
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.3

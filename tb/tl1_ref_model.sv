@@ -142,6 +142,79 @@ package tl1_ref_model_pkg;
     return {1'(copy), tag_source, 1'(macro), 2'(word), 3'b000};
   endfunction
 
+  // Scrub walk: the tag sets, then row 4 * set + way of bank 0 and of bank 1 in turn
+  localparam int SCRUB_POSITIONS = SETS + 2 * SETS * WAYS;
+
+  // clock cycles after the last scrub read at which the next target is overdue
+  localparam int SCRUB_TAG_FORCE = 1024;
+  localparam int SCRUB_BANK_FORCE = 2048;
+
+  // The read itself, its correction and its rewrite, beyond the force period.
+  localparam int SCRUB_READ_CYCLES = 8;
+
+  // A fill beat delays a forced bank read by a cycle, or takes its rewrite cycle so that the row
+  // is read again (three cycles).  Each completion, at most one a beat, takes an index slot.
+  localparam int SCRUB_BANK_BEAT_CYCLES = 3;
+  localparam int SCRUB_TAG_BEAT_CYCLES = 1;
+
+  typedef struct {
+    bit tag;
+    int set;
+    int way;
+    bit bank;
+  } scrub_target_t;
+
+  function automatic scrub_target_t scrub_target(int position);
+    scrub_target_t target;
+    int row;
+    position = position % SCRUB_POSITIONS;
+    target.tag = position < SETS;
+    if (target.tag) begin
+      target.set = position;
+      target.way = -1;
+      target.bank = 0;
+      return target;
+    end
+    row = (position - SETS) / 2;
+    target.bank = 1'((position - SETS) % 2);
+    target.set = row / WAYS;
+    target.way = row % WAYS;
+    return target;
+  endfunction
+
+  function automatic int scrub_tag_position(int set);
+    return set;
+  endfunction
+
+  function automatic int scrub_row_position(int set, int way, bit bank);
+    return SETS + 2 * (WAYS * set + way) + int'(bank);
+  endfunction
+
+  function automatic int scrub_force_cycles(int position);
+    scrub_target_t target;
+    target = scrub_target(position);
+    return target.tag ? SCRUB_TAG_FORCE : SCRUB_BANK_FORCE;
+  endfunction
+
+  // Longest time under full load from the scrub read of one walk position to that of a later
+  // one, with the given number of fill beats landing in between.
+  function automatic int scrub_walk_bound(int from, int to, int beats);
+    scrub_target_t target;
+    int total;
+    int beat_cycles;
+    if (to <= from)
+      to = to + SCRUB_POSITIONS;
+    total = 0;
+    beat_cycles = SCRUB_TAG_BEAT_CYCLES;
+    for (int position = from + 1; position <= to; position++) begin
+      target = scrub_target(position);
+      total = total + scrub_force_cycles(position) + SCRUB_READ_CYCLES;
+      if (!target.tag)
+        beat_cycles = SCRUB_BANK_BEAT_CYCLES;
+    end
+    return total + beats * beat_cycles;
+  endfunction
+
   // one possible state of a set
   class tl1_candidate;
     logic [24:0] tag [WAYS];
