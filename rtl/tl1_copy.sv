@@ -54,6 +54,7 @@ module tl1_copy
   logic        scrub_tag_request;
   logic [5:0]  scrub_tag_set;
   logic [1:0]  scrub_bank_request;
+  logic [1:0]  scrub_bank_clock_enable;
   logic        scrub_bank_write;
   logic [7:0]  scrub_bank_row;
   logic [1:0]  bank_free;
@@ -70,6 +71,7 @@ module tl1_copy
   logic [1:0]  request_type;
   logic        request_take;
   logic        retire;
+  logic        s3_read;
   logic        replay;
   logic [36:0] s3_addr;
   logic [5:0]  s3_id;
@@ -148,6 +150,8 @@ module tl1_copy
   logic [1:0]   issue_way;
   logic         issue_inject;
   logic [1:0]   bank_read;
+  logic [1:0]   queue_bank_clock_enable;
+  logic [1:0]   bank_clock_enable;
   logic [1:0]   bank_loaded;
   logic [1:0][3:0][71:0] bank_words;
   logic [3:0][71:0] corrected_words;
@@ -206,6 +210,7 @@ module tl1_copy
   ) u_tag_lookup (
     .clk                     (clk),
     .rst                     (rst),
+    .scan_en                 (scan_en),
     .init_tags               (init_tags),
     .init_set                (init_row[5:0]),
     .request_valid           (request_valid),
@@ -239,6 +244,7 @@ module tl1_copy
     .entry_free              (entry_free),
     .free_entry              (free_entry),
     .retire                  (retire),
+    .s3_read                 (s3_read),
     .replay                  (replay),
     .s3_addr                 (s3_addr),
     .s3_id                   (s3_id),
@@ -308,33 +314,35 @@ module tl1_copy
     .MISS_ENTRIES (MISS_ENTRIES),
     .QUEUE_DEPTH  (QUEUE_DEPTH)
   ) u_order_queue (
-    .clk          (clk),
-    .rst          (rst),
-    .push_valid   (retire),
-    .push_ready   (push_ready),
-    .push_wait    (push_wait),
-    .push_type    (s3_type),
-    .push_id      (s3_id),
-    .push_set     (s3_set),
-    .push_way     (push_way),
-    .push_bank    (s3_addr[5]),
-    .push_entry   (push_entry),
-    .push_inject  (s3_type == TYPE_CONFIG && s3_addr[36:32] == 5'd4),
-    .s2_set       (s2_line[5:0]),
-    .s3_set       (s3_set),
-    .pins         (queue_pins),
-    .free         (queue_free),
-    .beat_write   (|fill_write),
-    .beat_id      (beat_id),
-    .beat_number  (beat_number),
-    .credit       (issue_allowed),
-    .issue_valid  (issue_valid),
-    .issue_type   (issue_type),
-    .issue_id     (issue_id),
-    .issue_bank   (issue_bank),
-    .issue_set    (issue_set),
-    .issue_way    (issue_way),
-    .issue_inject (issue_inject)
+    .clk               (clk),
+    .rst               (rst),
+    .push_valid        (retire),
+    .push_ready        (push_ready),
+    .push_wait         (push_wait),
+    .push_type         (s3_type),
+    .push_id           (s3_id),
+    .push_set          (s3_set),
+    .push_way          (push_way),
+    .push_bank         (s3_addr[5]),
+    .push_entry        (push_entry),
+    .push_inject       (s3_type == TYPE_CONFIG && s3_addr[36:32] == 5'd4),
+    .s2_set            (s2_line[5:0]),
+    .s3_set            (s3_set),
+    .pins              (queue_pins),
+    .free              (queue_free),
+    .beat_write        (|fill_write),
+    .beat_id           (beat_id),
+    .beat_number       (beat_number),
+    .credit            (issue_allowed),
+    .push_read         (s3_read),
+    .bank_clock_enable (queue_bank_clock_enable),
+    .issue_valid       (issue_valid),
+    .issue_type        (issue_type),
+    .issue_id          (issue_id),
+    .issue_bank        (issue_bank),
+    .issue_set         (issue_set),
+    .issue_way         (issue_way),
+    .issue_inject      (issue_inject)
   );
 
   tl1_fill u_fill (
@@ -360,14 +368,21 @@ module tl1_copy
     .bank_codeword (fill_codeword)
   );
 
-  // Data banks, beat b in bank b
+  // Data banks, beat b in bank b. A bank's macro clocks run in every cycle in which one of
+  // initialization, the fill port register, the issue or the scrubber may use the bank, which
+  // registers tell one cycle ahead of the macros' own enable.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_read[b] = issue_valid && issue_type == TYPE_READ && issue_bank == b[0];
+    assign bank_clock_enable[b] = init_active
+                               || (beat_valid && beat_number == b[0])
+                               || queue_bank_clock_enable[b]
+                               || scrub_bank_clock_enable[b];
 
     tl1_data_bank u_bank (
       .clk                 (clk),
       .rst                 (rst),
       .scan_en             (scan_en),
+      .clock_enable        (bank_clock_enable[b]),
       .init_active         (init_active),
       .init_row            (init_row),
       .fill_write          (fill_write[b]),
@@ -387,27 +402,28 @@ module tl1_copy
   end
 
   tl1_scrubber u_scrubber (
-    .clk            (clk),
-    .rst            (rst),
-    .interval       (scrub_interval),
-    .active         (scrub_active),
-    .init_active    (init_active),
-    .init_tags      (init_tags),
-    .init_row       (init_row),
-    .tag_request    (scrub_tag_request),
-    .tag_set        (scrub_tag_set),
-    .tag_slot_free  (slot_free),
-    .tag_done       (scrub_done),
-    .tag_dropped    (scrub_dropped),
-    .tag_force      (scrub_tag_force),
-    .bank_request   (scrub_bank_request),
-    .bank_write     (scrub_bank_write),
-    .bank_row       (scrub_bank_row),
-    .bank_free      (bank_free),
-    .bank_hold      (scrub_bank_hold),
-    .data_error     (data_error),
-    .fill_write     (fill_write),
-    .fill_row       (fill_row)
+    .clk               (clk),
+    .rst               (rst),
+    .interval          (scrub_interval),
+    .active            (scrub_active),
+    .init_active       (init_active),
+    .init_tags         (init_tags),
+    .init_row          (init_row),
+    .tag_request       (scrub_tag_request),
+    .tag_set           (scrub_tag_set),
+    .tag_slot_free     (slot_free),
+    .tag_done          (scrub_done),
+    .tag_dropped       (scrub_dropped),
+    .tag_force         (scrub_tag_force),
+    .bank_request      (scrub_bank_request),
+    .bank_clock_enable (scrub_bank_clock_enable),
+    .bank_write        (scrub_bank_write),
+    .bank_row          (scrub_bank_row),
+    .bank_free         (bank_free),
+    .bank_hold         (scrub_bank_hold),
+    .data_error        (data_error),
+    .fill_write        (fill_write),
+    .fill_row          (fill_row)
   );
 
   tl1_response #(

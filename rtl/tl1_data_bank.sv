@@ -8,6 +8,8 @@ module tl1_data_bank (
   input  logic             rst,
   input  logic             scan_en,
 
+  input  logic             clock_enable,
+
   input  logic             init_active,
   input  logic [7:0]       init_row,
 
@@ -62,34 +64,43 @@ module tl1_data_bank (
     end
   end
 
-  // Macros
+  // Macros, behind clock gates that reset holds open
   logic [287:0] macro_data;
+  logic         macro_clock_enable;
+
+  assign macro_clock_enable = clock_enable || rst;
 
   tl1_sram_256x128 u_data_low (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (write),
-    .addr  (row),
-    .wdata (write_codeword[127:0]),
-    .rdata (macro_data[127:0])
+    .clk          (clk),
+    .clock_enable (macro_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (enable),
+    .we           (write),
+    .addr         (row),
+    .wdata        (write_codeword[127:0]),
+    .rdata        (macro_data[127:0])
   );
 
   tl1_sram_256x128 u_data_high (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (write),
-    .addr  (row),
-    .wdata (write_codeword[255:128]),
-    .rdata (macro_data[255:128])
+    .clk          (clk),
+    .clock_enable (macro_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (enable),
+    .we           (write),
+    .addr         (row),
+    .wdata        (write_codeword[255:128]),
+    .rdata        (macro_data[255:128])
   );
 
   tl1_sram_256x32 u_check (
-    .clk   (clk),
-    .ce    (enable),
-    .we    (write),
-    .addr  (row),
-    .wdata (write_codeword[287:256]),
-    .rdata (macro_data[287:256])
+    .clk          (clk),
+    .clock_enable (macro_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (enable),
+    .we           (write),
+    .addr         (row),
+    .wdata        (write_codeword[287:256]),
+    .rdata        (macro_data[287:256])
   );
 
   // Read register, one clock gate per word

@@ -35,6 +35,8 @@ module tl1_order_queue
   input  logic                 beat_number,
 
   input  logic                 credit,
+  input  logic                 push_read,
+  output logic [1:0]           bank_clock_enable,
 
   output logic                 issue_valid,
   output logic [1:0]           issue_type,
@@ -98,6 +100,18 @@ module tl1_order_queue
       issue_set = head_entry.set;
       issue_way = head_entry.way;
       issue_inject = head_entry.inject;
+    end
+  end
+
+  // Banks that the issue may read in this cycle, from registers alone, for the macros' clock
+  // gates: the head's bank, or with the queue empty the bank of a read in the compare stage
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (empty) begin
+        bank_clock_enable[b] = push_read && push_bank == b[0];
+      end else begin
+        bank_clock_enable[b] = head_entry.req_type == TYPE_READ && !head_entry.wait_fill && head_entry.bank == b[0];
+      end
     end
   end
 

@@ -25,6 +25,7 @@ module tl1_scrubber (
   output logic        tag_force,
 
   output logic [1:0]  bank_request,
+  output logic [1:0]  bank_clock_enable,
   output logic        bank_write,
   output logic [7:0]  bank_row,
   input  logic [1:0]  bank_free,
@@ -83,6 +84,9 @@ module tl1_scrubber (
     bank_request[0] = ((due && !target_tag) || rewrite) && !target_bank;
     bank_request[1] = ((due && !target_tag) || rewrite) && target_bank;
     bank_write = state == STATE_CHECK;
+    // Rows that a bank request may name, without the ECC result, for the macros' clock gates
+    bank_clock_enable[0] = ((due && !target_tag) || state == STATE_CHECK) && !target_bank;
+    bank_clock_enable[1] = ((due && !target_tag) || state == STATE_CHECK) && target_bank;
     last_position = position == 10'd575;
   end
 

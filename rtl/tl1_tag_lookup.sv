@@ -12,6 +12,7 @@ module tl1_tag_lookup
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 init_tags,
   input  logic [5:0]           init_set,
@@ -52,6 +53,7 @@ module tl1_tag_lookup
   input  logic [4:0]           free_entry,
 
   output logic                 retire,
+  output logic                 s3_read,
   output logic                 replay,
   output logic [36:0]          s3_addr,
   output logic [5:0]           s3_id,
@@ -107,38 +109,45 @@ module tl1_tag_lookup
   logic invalidate_in_flight;
   lookup_op_t invalidate_op;
 
-  // Tag register files
+  // Tag register files. Their write enables come from registers, so each
+  // also serves as its write clock's gate enable.
   logic [1:0][63:0] read_data;
   logic [1:0]       macro_write;
+  logic [1:0]       write_clock_enable;
   logic [5:0]       macro_write_set;
   logic [1:0][63:0] macro_write_data;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       macro_write[m] = init_tags || write_valid[m];
+      write_clock_enable[m] = macro_write[m] || rst;
       macro_write_data[m] = init_tags ? '0 : write_data[m];
     end
     macro_write_set = init_tags ? init_set : write_set;
   end
 
   tl1_rf_64x64 u_ways01 (
-    .clk          (clk),
-    .read_enable  (s0_valid),
-    .read_addr    (s0_op.addr[11:6]),
-    .read_data    (read_data[0]),
-    .write_enable (macro_write[0]),
-    .write_addr   (macro_write_set),
-    .write_data   (macro_write_data[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (s0_valid),
+    .read_addr          (s0_op.addr[11:6]),
+    .read_data          (read_data[0]),
+    .write_clock_enable (write_clock_enable[0]),
+    .write_enable       (macro_write[0]),
+    .write_addr         (macro_write_set),
+    .write_data         (macro_write_data[0])
   );
 
   tl1_rf_64x64 u_ways23 (
-    .clk          (clk),
-    .read_enable  (s0_valid),
-    .read_addr    (s0_op.addr[11:6]),
-    .read_data    (read_data[1]),
-    .write_enable (macro_write[1]),
-    .write_addr   (macro_write_set),
-    .write_data   (macro_write_data[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (s0_valid),
+    .read_addr          (s0_op.addr[11:6]),
+    .read_data          (read_data[1]),
+    .write_clock_enable (write_clock_enable[1]),
+    .write_enable       (macro_write[1]),
+    .write_addr         (macro_write_set),
+    .write_data         (macro_write_data[1])
   );
 
   // Index stage, in priority order. An overdue scrub goes ahead of requests and replays.
@@ -237,6 +246,7 @@ module tl1_tag_lookup
   assign s3_addr = s3_op.addr;
   assign s3_id = s3_op.id;
   assign s3_type = s3_op.req_type;
+  assign s3_read = s3_valid && s3_op.kind == OP_REQUEST && s3_op.req_type == TYPE_READ;
 
   always_comb begin
     stale = s3_stale || reach_s3;
