@@ -107,10 +107,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops now SDFH"
 
+# Clock gates
+# Synthesis ties low the test enable of the register gates that it adds, so
+# each goes on scan_en, which opens every gate in shift. An SRAM's gate
+# drives the 25 fF of the macro's clock pin, where ICGx1 takes about 130 ps
+# at the slow corner, so those gates are ICGx4.
+set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set test_enabled 0
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_en} {
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr test_enabled
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster $strong_gate
+      incr sram_gates
+      break
+    }
+  }
+}
+puts "clock gates: $test_enabled test enables moved to scan_en, $sram_gates SRAM gates now ICGx4"
+
 # Outline figures for the run record
 set stream [open $reports_dir/1_floorplan.txt w]
-puts $stream [format "cell_area_um2 %.3f\nmacro_area_um2 %.3f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization %.4f\nnorth_band_um %.3f\nscan_swapped %d" \
-  $cell_area $macro_area $core_width $core_height $reached $north_band $swapped]
+puts $stream [format "cell_area_um2 %.3f\nmacro_area_um2 %.3f\ncore_width_um %.3f\ncore_height_um %.3f\nutilization %.4f\nnorth_band_um %.3f\nscan_swapped %d\nsram_gates %d" \
+  $cell_area $macro_area $core_width $core_height $reached $north_band $swapped $sram_gates]
 close $stream
 
 save_stage 1_floorplan

@@ -10,23 +10,41 @@ proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# SRAM clock pins off the tree
-# Left on the net, the 20 SRAM clock pins would be balanced as plain sinks,
-# with no room for the offset that their inputs need. They are taken off
-# here and get branches of their own once the register tree stands.
-set sram_pins {}
+# SRAM clock sinks off the tree
+# A bank macro's clock and a tag file's write clock come through a clock
+# gate in the SRAM's wrapper, a tag file's read clock straight from clk.
+# Left on the net, the gates' and read clocks' pins would be balanced as
+# plain sinks, with no room for the offset that the SRAMs' inputs need.
+# They are taken off here and get branches of their own once the register
+# tree stands. Each gate is moved beside its macro's clock pin, so the
+# gated net is a short stub.
+set sram_sinks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend sram_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set net [$iterm getNet]
+    if {$net eq $clock_net} {
+      lappend sram_sinks $iterm $iterm
+      $iterm disconnect
+      continue
+    }
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "clock pin [pin_name $iterm] is driven by [[$gate getMaster] getName], not a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_sinks $gate_clock $iterm
+    $gate_clock disconnect
+    set box [$iterm getBBox]
+    $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth] - 500}] [$box yMin]
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+puts "SRAM clock sinks taken off the tree: [expr {[llength $sram_sinks] / 2}]"
 
 # Clock wires
 # Estimates take M5's resistance, under half the platform's clock average.
@@ -86,21 +104,29 @@ foreach inst [$block getInsts] {
 }
 group_clock_cells $clock_cells
 
-# Every gated net behind a tree of its own
-set gates 0
+# Gated nets
+# The builder balances each gate with its flops against the free branches.
+# A gate of a few flops close by drives them directly, and a larger one
+# gets a tree of its own.
+set direct 0
+set buffered 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  incr gates
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} {
-      error "gated net of [$inst getName] drives [$master getName] without a tree"
-    }
+  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {[lsearch -glob $masters fake*] >= 0} {
+    continue
+  }
+  if {[lsearch -glob $masters BUF*] >= 0} {
+    incr buffered
+  } else {
+    incr direct
   }
 }
-puts "gated nets with a tree: $gates"
+puts "gated nets: $buffered behind a tree, $direct driving their flops directly"
+
 
 # Tree buffers below the clock port, gated branches aside
 proc tree_buffers {net} {
@@ -146,7 +172,7 @@ proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 set sram_names {}
-foreach iterm $sram_pins {
+foreach {sink iterm} $sram_sinks {
   dict set sram_names [string map {\\ ""} [[$iterm getInst] getName]] 1
 }
 set group_of {}
@@ -176,9 +202,11 @@ dict for {group arrivals} $group_arrivals {
 }
 
 # SRAM clock branches
-# Each SRAM gets a branch of its own: a short chain of buffers from the
-# trunk, ending in a leaf beside its clock pin, which has 25 fF (50 fF on a
-# register file with its two clocks). The pin aims at the mean arrival of
+# Each SRAM clock sink gets a branch of its own: a short chain of buffers
+# from the trunk, ending in a leaf beside the sink, a tag file's read clock
+# pin (25 fF) or the clock pin of an SRAM's gate, whose output drives the
+# macro's 25 fF. The macro's clock pin, behind its gate where there is one,
+# aims at the mean arrival of
 # the registers of the SRAM's own group (its copy, or the bank whose channel
 # it faces) less the offset of its kind. The read paths of every SRAM end
 # in a register with over 600 ps to spare, so the offset is set by the
@@ -195,14 +223,13 @@ dict for {group arrivals} $group_arrivals {
 # on the global routes. Each branch starts at the nearest trunk buffer that
 # is early enough, and one to four stages of buffers, evenly spaced towards
 # the pin, with three sizes for the last, are tried on the timer. The
-# branch that brings the pin nearest its aim stays.
+# branch that brings the pin nearest its aim stays. A gate's delay comes out
+# of the branch ahead of it, so a gated sink needs a trunk buffer that much
+# earlier.
 set sram_offsets {fakeregfile_64x64 40.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
 set stem_cell [$db findMaster BUFx12_ASAP7_75t_L]
 set leaf_cells [lmap name {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {$db findMaster $name}]
-set macro_pins {}
-foreach iterm $sram_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
+set gate_lead 60.0
 proc sram_target {macro} {
   global group_means sram_offsets
   set mean [dict get $group_means [[$macro getGroup] getName]]
@@ -251,33 +278,31 @@ proc remove_branch {cells} {
 
 set index 0
 set leaves {}
-foreach {macro pins} $macro_pins {
-  set box [[lindex $pins 0] getBBox]
+foreach {sink pin} $sram_sinks {
+  set macro [$pin getInst]
+  set box [$sink getBBox]
   set target [sram_target $macro]
+  set lead [expr {$sink eq $pin ? 45.0 : 45.0 + $gate_lead}]
   set source ""
   foreach inst $trunk_drivers {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {[arrival [$inst getName]/Y] < $target - 45.0 && ($source eq "" || $distance < $nearest)} {
+    if {[arrival [$inst getName]/Y] < $target - $lead && ($source eq "" || $distance < $nearest)} {
       set source $inst
       set nearest $distance
     }
   }
   if {$source eq ""} {
-    error "no trunk buffer early enough for [$macro getName]"
+    error "no trunk buffer early enough for [pin_name $pin]"
   }
   set best ""
   foreach stages {1 2 3 4} {
     foreach cell $leaf_cells {
       set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
-      foreach iterm $pins {
-        $iterm connect [[[lindex $branch end] findITerm Y] getNet]
-      }
+      $sink connect [[[lindex $branch end] findITerm Y] getNet]
       estimate_parasitics -placement
-      set miss [expr {abs([arrival [pin_name [lindex $pins 0]]] - $target)}]
-      foreach iterm $pins {
-        $iterm disconnect
-      }
+      set miss [expr {abs([arrival [pin_name $pin]] - $target)}]
+      $sink disconnect
       remove_branch $branch
       if {$best eq "" || $miss < $best_miss} {
         set best [list $stages $cell]
@@ -287,13 +312,11 @@ foreach {macro pins} $macro_pins {
   }
   lassign $best stages cell
   set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
-  foreach iterm $pins {
-    $iterm connect [[[lindex $branch end] findITerm Y] getNet]
-  }
+  $sink connect [[[lindex $branch end] findITerm Y] getNet]
   foreach inst $branch {
     $inst setDoNotTouch 1
   }
-  dict set leaves [lindex $branch end] [lindex $pins 0]
+  dict set leaves [lindex $branch end] $pin
   dict set branches [lindex $branch end] $branch
   incr index
 }
