@@ -99,3 +99,19 @@ worst-paths:
 	  python3 scripts/path_table.py --unit ps $(WORST_PATHS)/$$corner.rpt > $(WORST_PATHS)/$$corner.csv || exit 1; \
 	  echo "worst paths, func $$corner:"; cat $(WORST_PATHS)/$$corner.csv; \
 	done
+
+# Power of the sign-off run by group, unit and copy, macro, and the flops
+# that the workload leaves quiet. The same script must fail on a broken
+# instance table.
+.PHONY: power-tables power-tables-bad
+
+power-tables:
+	python3 scripts/power_table.py $(SIGNOFF_RUN) --tables group,unit,macro,flops,enables \
+	  --config $(SIGNOFF_CONFIG) --def $(FLOW_DIR)/6_final.def
+
+power-tables-bad:
+	@if python3 scripts/power_table.py tests/cases/power_bad --groups tests/cases/power_bad/power/groups.txt; then \
+	  echo "power-tables-bad: the script passed a broken instance table"; exit 1; \
+	else \
+	  echo "power-tables-bad: the script failed, as it must"; \
+	fi

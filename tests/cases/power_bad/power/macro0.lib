@@ -1,0 +1,4 @@
+library (fakeram7_256x32) {
+  cell (fakeram7_256x32) {
+  }
+}
