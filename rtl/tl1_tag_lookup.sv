@@ -356,8 +356,13 @@ module tl1_tag_lookup
     s1_stale <= reach_s0;
     s2_stale <= s1_stale || reach_s1;
     s3_stale <= s2_stale || reach_s2;
-    write_set <= s3_set;
-    write_data <= write_data_next;
+
+    // The pending write's set and words load only with a write, so the tag
+    // files' write inputs hold still between writes.
+    if (write_target || scrub_write) begin
+      write_set <= s3_set;
+      write_data <= write_data_next;
+    end
 
     if (rst) begin
       s1_valid <= 1'b0;
