@@ -51,6 +51,33 @@ puts "SRAM clock sinks taken off the tree: [expr {[llength $sram_sinks] / 2}]"
 # The trunk is routed on M6 and M7, which are lower still.
 set_wire_rc -clock -layer M5
 
+# Register gates beside their flops
+# Placement pulls a gate towards the logic of its enable, up to 80 um from
+# the flops it clocks, and the tree builder hangs it with the flops' leaves,
+# so the whole gated net came after the gate. Each gate moves to the middle
+# of its flops, which only lengthens its enable net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr moved
+  }
+}
+detailed_placement
+puts "register gates moved beside their flops: $moved"
+
 # Regions lifted while the tree is built
 # Every row lies in a region, so a new cell of no group has no legal site,
 # and the builder's buffers would be legalized far from where it put them.

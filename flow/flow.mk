@@ -132,9 +132,9 @@ endif
 
 # The specification's clock and cell-share targets on the final layout,
 # each also run once on a bad case that must fail it
-.PHONY: check-clock check-clock-bad check-cells check-cells-bad check-layout
+.PHONY: check-clock check-clock-bad check-clock-gate-bad check-cells check-cells-bad check-layout
 
-check-layout: check-clock check-cells check-clock-bad check-cells-bad
+check-layout: check-clock check-cells check-clock-bad check-clock-gate-bad check-cells-bad
 
 CLOCK_CHECK = PLATFORM_DIR=$(FLOW_PLATFORM) openroad -exit -no_splash scripts/clock_report.tcl
 CELL_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
@@ -143,22 +143,34 @@ CELL_CHECK = python3 scripts/cell_share.py $(CELL_LEFS)
 
 check-clock: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@for corner in SS FF; do \
+	@status=0; for corner in SS FF; do \
+	  report=$(FLOW_DIR)/reports/clock_$$corner.rpt; \
+	  rm -f $$report; \
 	  CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_SDC=$(FLOW_SDC) \
-	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(FLOW_DIR)/reports/clock_$$corner.rpt \
-	    $(CLOCK_CHECK) > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 \
-	    || { tail -n 12 $(FLOW_DIR)/logs/clock_$$corner.log; exit 1; }; \
-	  cat $(FLOW_DIR)/reports/clock_$$corner.rpt; \
-	done
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$$report \
+	    $(CLOCK_CHECK) > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+	  if grep -q "^clock: " $$report 2> /dev/null; then cat $$report; else tail -n 12 $(FLOW_DIR)/logs/clock_$$corner.log; fi; \
+	done; exit $$status
 
 check-clock-bad:
 	@mkdir -p build/pd
 	@CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_CORNER=SS \
 	  CLOCK_REPORT=build/pd/clock_bad.rpt $(CLOCK_CHECK) > build/pd/clock_bad.log 2>&1; \
-	if [ $$? -ne 0 ] && grep -q "^clock: FAIL" build/pd/clock_bad.rpt; then \
+	if [ $$? -ne 0 ] && grep -q "^FAIL skew at the flops" build/pd/clock_bad.rpt && grep -q "^clock: FAIL" build/pd/clock_bad.rpt; then \
 	  echo "check-clock-bad: the check failed on the bad tree, as it must"; \
 	else \
 	  echo "check-clock-bad: the check did not fail on its limits"; exit 1; \
+	fi
+
+# A bank macro whose clock pin hangs on clk with no gate
+check-clock-gate-bad:
+	@mkdir -p build/pd
+	@CLOCK_DEF=tests/cases/clock_gate_bad.def CLOCK_SPEF= CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_CORNER=SS \
+	  CLOCK_REPORT=build/pd/clock_gate_bad.rpt $(CLOCK_CHECK) > build/pd/clock_gate_bad.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL ram_bad/clk: needs one clock gate" build/pd/clock_gate_bad.rpt && grep -q "^clock: FAIL" build/pd/clock_gate_bad.rpt; then \
+	  echo "check-clock-gate-bad: the check failed on the ungated bank macro, as it must"; \
+	else \
+	  echo "check-clock-gate-bad: the check did not fail on the ungated bank macro"; exit 1; \
 	fi
 
 check-cells: $(FLOW_DIR)/6_final.def

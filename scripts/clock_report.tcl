@@ -1,4 +1,4 @@
-# Clock skew at the flops and insertion delay to flops and SRAM clock pins, at one corner
+# Clock skew, insertion delay and clock gates at the flops and SRAM clock pins, at one corner
 #
 # openroad -exit -no_splash scripts/clock_report.tcl, with
 #   PLATFORM_DIR   the ASAP7 platform folder
@@ -7,7 +7,8 @@
 #   CLOCK_SDC      the constraints
 #   CLOCK_CORNER   SS or FF
 #   CLOCK_REPORT   the report to write
-# It exits with 1 when a figure breaks its limit.
+# It exits with 1 when a figure breaks its limit or an SRAM clock pin has the
+# wrong number of clock gates ahead of it.
 
 # Limits of the specification, in ps
 set skew_limit 80.0
@@ -52,15 +53,22 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# Clock pins of flops and SRAMs
-# An arrival counts midway between its early and late edge, as the port
-# budgets count it, so that the derates of the tree do not pass for skew.
-# Insertion is the late edge.
+# Clock ports
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+if {![llength $clock_ports]} {
+  error "the constraints put no clock on a port"
+}
+
+# Layout instance of a timing cell
 set block [ord::get_db_block]
-set flops {}
-set srams {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set name [get_full_name [get_cells -of_objects $pin]]
+proc layout_inst {cell} {
+  global block
+  set name [get_full_name $cell]
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -68,58 +76,188 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$inst eq "NULL"} {
     error "no instance $name in the layout"
   }
+  return $inst
+}
+
+# Clock gates between a pin and the clock port
+# The walk passes buffers and inverters and goes on from a gate's CLK pin.
+# It returns {port gates}, nearest gate first, or {broken reason} when it
+# meets any other cell, a net without a driver or another port.
+set cell_kinds {}
+proc clock_path {iterm} {
+  global clock_ports cell_kinds
+  set gates {}
+  for {set step 0} {$step < 64} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list broken "[[$iterm getMTerm] getName] of [[$iterm getInst] getName] is not connected"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $clock_ports} {
+        return [list port $gates]
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list broken "net [$net getName] comes from port [$bterm getName], not the clock"]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list broken "net [$net getName] has no driver"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cell_kinds $master]} {
+      set lib_cell [get_lib_cells -quiet */$master]
+      if {[string match ICG* $master]} {
+        dict set cell_kinds $master gate
+      } elseif {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        dict set cell_kinds $master buffer
+      } else {
+        dict set cell_kinds $master other
+      }
+    }
+    switch [dict get $cell_kinds $master] {
+      gate {
+        lappend gates [string map {\\ ""} [$inst getName]]
+        set iterm [$inst findITerm CLK]
+      }
+      buffer {
+        set inputs {}
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend inputs $input
+          }
+        }
+        if {[llength $inputs] != 1} {
+          return [list broken "$master [$inst getName] has [llength $inputs] inputs"]
+        }
+        set iterm [lindex $inputs 0]
+      }
+      other {
+        return [list broken "net [$net getName] is driven by $master [$inst getName]"]
+      }
+    }
+  }
+  return [list broken "no clock port within $step cells"]
+}
+
+# Arrival of a clock pin, midway and late
+# An arrival counts midway between its early and late edge, as the port
+# budgets count it, so that the derates of the tree do not pass for skew.
+# Insertion is the late edge.
+proc arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
     error "[get_full_name $pin] is not reached by a clock"
   }
-  set entry [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $late]
+  return [list [expr {($early + $late) / 2.0}] $late]
+}
+
+# Flop clock pins, gated and free
+set flops {}
+set gated_flops {}
+set free_flops {}
+set flop_gates {}
+set group_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [layout_inst [get_cells -of_objects $pin]]
   if {[[$inst getMaster] isBlock]} {
-    lappend srams $entry
+    continue
+  }
+  set entry [list [get_full_name $pin] {*}[arrival $pin]]
+  lappend flops $entry
+  lassign [clock_path [$inst findITerm [get_property $pin lib_pin_name]]] status gates
+  if {$status ne "port"} {
+    error "clock of [get_full_name $pin]: $gates"
+  }
+  if {[llength $gates]} {
+    lappend gated_flops $entry
+    dict set flop_gates [lindex $gates 0] 1
   } else {
-    lappend flops $entry
+    lappend free_flops $entry
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    dict lappend group_arrivals [$group getName] [lindex $entry 1]
   }
 }
-# Macro clock pins that the Liberty marks as clocks but checks nothing
-# against, such as the register files' write clock, are counted too.
-set counted [lmap entry $srams {lindex $entry 0}]
+
+# SRAM clock pins
+# A bank macro's clock and a register file's write clock must come from the
+# clock port through exactly one clock gate, a register file's read clock
+# through none. The Liberty's clock pins are taken whether or not it checks
+# anything against them, as it checks nothing against the write clock.
+set gates_needed {clk 1 wclk 1 rclk 0}
+set failures {}
+set srams {}
+set sram_gates {}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {$master ni $sram_masters} {
     continue
   }
+  set inst [layout_inst $cell]
+  set group [$inst getGroup]
+  set group [expr {$group eq "NULL" ? "-" : [$group getName]}]
   foreach pin [get_pins -of_objects $cell] {
     set port [get_lib_pins -quiet $master/[get_property $pin lib_pin_name]]
-    if {$port eq "" || ![get_property $port is_clock] || [get_full_name $pin] in $counted} {
+    if {$port eq "" || ![get_property $port is_clock]} {
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
-      error "[get_full_name $pin] is not reached by a clock"
+    set name [get_full_name $pin]
+    set port_name [get_property $pin lib_pin_name]
+    if {![dict exists $gates_needed $port_name]} {
+      error "no clock gate rule for $name"
     }
-    lappend srams [list [get_full_name $pin] [expr {($early + $late) / 2.0}] $late]
+    lassign [clock_path [$inst findITerm $port_name]] status gates
+    set gate -
+    if {$status ne "port"} {
+      lappend failures "$name: $gates"
+      set gates {}
+    } elseif {[llength $gates] != [dict get $gates_needed $port_name]} {
+      lappend failures [format "%s: needs %s clock gate on its path from the clock port, found %s" $name \
+        [dict get {0 no 1 one} [dict get $gates_needed $port_name]] [expr {[llength $gates] ? [join $gates ", "] : "none"}]]
+    }
+    if {[llength $gates]} {
+      set gate [lindex $gates 0]
+      dict set sram_gates $gate 1
+    }
+    if {$group eq "-"} {
+      lappend failures "$name: its macro lies in no region group"
+    } elseif {![dict exists $group_arrivals $group]} {
+      error "group $group of $name holds no flops"
+    }
+    lappend srams [list $name {*}[arrival $pin] $gate $group]
   }
 }
 
 if {![llength $flops] || ![llength $srams]} {
   error "found [llength $flops] flop and [llength $srams] SRAM clock pins"
 }
+set all_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr all_gates
+  }
+}
 
 proc extreme {entries index order} {
   return [lindex [lsort -real -$order -index $index $entries] 0]
 }
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
 set earliest [extreme $flops 1 increasing]
 set latest [extreme $flops 1 decreasing]
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
-set mean [expr {[tcl::mathop::+ {*}[lmap entry $flops {lindex $entry 1}]] / [llength $flops]}]
+set mean [mean [lmap entry $flops {lindex $entry 1}]]
 set flop_insertion [extreme $flops 2 decreasing]
 set sram_insertion [extreme $srams 2 decreasing]
 set sram_early [extreme $srams 1 increasing]
 set sram_late [extreme $srams 1 decreasing]
 
 # Report
-set failures {}
 set stream [open $::env(CLOCK_REPORT) w]
 puts $stream "corner $corner"
 puts $stream [format "flop_clock_pins %d" [llength $flops]]
@@ -130,6 +268,37 @@ puts $stream [format "flop_insertion_ps %.1f (%s)" [lindex $flop_insertion 2] [l
 puts $stream [format "sram_insertion_ps %.1f (%s)" [lindex $sram_insertion 2] [lindex $sram_insertion 0]]
 puts $stream [format "sram_offset_ps %.1f to %.1f (flop mean less SRAM arrival)" \
   [expr {$mean - [lindex $sram_late 1]}] [expr {$mean - [lindex $sram_early 1]}]]
+
+# Gated and free flops
+puts $stream [format "clock_gates %d (%d driving flops, %d driving SRAM clock pins)" \
+  $all_gates [dict size $flop_gates] [dict size $sram_gates]]
+foreach {kind entries} [list gated $gated_flops free $free_flops] {
+  puts $stream [format "%s_flop_clock_pins %d" $kind [llength $entries]]
+  if {![llength $entries]} {
+    continue
+  }
+  set first [extreme $entries 1 increasing]
+  set last [extreme $entries 1 decreasing]
+  puts $stream [format "%s_flop_mean_arrival_ps %.1f" $kind [mean [lmap entry $entries {lindex $entry 1}]]]
+  puts $stream [format "%s_flop_skew_ps %.1f (%s %.1f to %s %.1f)" $kind [expr {[lindex $last 1] - [lindex $first 1]}] \
+    [lindex $first 0] [lindex $first 1] [lindex $last 0] [lindex $last 1]]
+}
+
+# SRAM clock pins against their group
+# The offset is the pin's arrival less the mean arrival of the flops in the
+# macro's own region group. It is reported, not limited.
+puts $stream [format "%-52s %8s %-14s %9s %8s  %s" "SRAM clock pin" "arrival" "group" "flop mean" "offset" "clock gate"]
+foreach entry [lsort -index 0 $srams] {
+  lassign $entry name middle late gate group
+  if {$group eq "-"} {
+    puts $stream [format "%-52s %8.1f %-14s %9s %8s  %s" $name $middle - - - $gate]
+    continue
+  }
+  set group_mean [mean [dict get $group_arrivals $group]]
+  puts $stream [format "%-52s %8.1f %-14s %9.1f %8.1f  %s" $name $middle $group $group_mean [expr {$middle - $group_mean}] $gate]
+}
+
+# Limits
 if {$skew > $skew_limit} {
   lappend failures [format "skew at the flops %.1f ps is over %.0f ps" $skew $skew_limit]
 }
