@@ -132,28 +132,49 @@ foreach inst [$block getInsts] {
 group_clock_cells $clock_cells
 
 # Gated nets
-# The builder balances each gate with its flops against the free branches.
-# A gate of a few flops close by drives them directly, and a larger one
-# gets a tree of its own.
+# The builder hangs a register gate on a leaf, as it would a flop, and puts
+# a buffer behind the gate even for eight flops, so the flops came 120 to
+# 150 ps after the free ones at SS (an ICGx1 into the buffer, then the
+# buffer). A gate of up to 16 flops now drives them itself, as an ICGx3, and
+# a larger gate becomes an ICGx4 ahead of its tree.
+set small_gate [$db findMaster ICGx3_ASAP7_75t_L]
+set large_gate [$db findMaster ICGx4_ASAP7_75t_L]
 set direct 0
+set unbuffered 0
 set buffered 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
   set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
   if {[lsearch -glob $masters fake*] >= 0} {
     continue
   }
+  if {[llength $loads] == 1 && [string match BUF* [lindex $masters 0]]} {
+    set buffer [[lindex $loads 0] getInst]
+    set buffer_net [[$buffer findITerm Y] getNet]
+    set flops [lmap iterm [$buffer_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    set plain [lsearch -all -inline -not -glob [lmap iterm $flops {[[$iterm getInst] getMaster] getName}] BUF*]
+    if {[llength $flops] <= 16 && [llength $plain] == [llength $flops]} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      foreach iterm $flops {
+        $iterm connect $gated_net
+      }
+      $inst swapMaster $small_gate
+      incr unbuffered
+      continue
+    }
+  }
   if {[lsearch -glob $masters BUF*] >= 0} {
+    $inst swapMaster $large_gate
     incr buffered
   } else {
+    $inst swapMaster $small_gate
     incr direct
   }
 }
-puts "gated nets: $buffered behind a tree, $direct driving their flops directly"
-
+puts "gated nets: $unbuffered small ones unbuffered, $direct driving their flops directly, $buffered behind a tree"
 
 # Tree buffers below the clock port, gated branches aside
 proc tree_buffers {net} {

@@ -26,3 +26,8 @@ eco_count_from_state,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO routed,20.
 eco_whole_register_patterns,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO routed,28.3,0.0,7.2,,0,,6 threshold swaps; sign-off equivalence failed on 8 main copy endpoints (_028424_)
 eco_blocked_028424,runs/08_release_1_1.rst,forced scrub 66ed66a,ECO final,23.7,0.0,7.1,,0,,14 threshold swaps; 397 cells added and 80 removed; sign-off equivalence and frozen pass
 release_1_1_b785435,runs/08_release_1_1.rst,forced scrub 66ed66a,whole sign-off,23.7,0.0,7.1,,0,9627.4,release build of b785435; SIGNOFF PASS tegmine_tl1_scrub_eco (30 checks) and tegmine_tl1 (29) with --release; own checks pass on both layouts; sign-off setup +28.2 hold +5.6 ps
+power_1_1_48193c5,runs/09_power_recovery.rst,release 1.1 48193c5,power check,,,,,,,121.99 mW: macros 88.57 sequential 16.65 combinational 11.42 clock 5.35; 8041 of 12741 flops quiet
+gates_trial_1,runs/09_power_recovery.rst,power 56edcf1,sign-off timing and power,22.3,0.0,6.3,5,,,91.90 mW (cells 29.27); SRAM and 613 register gates; clock slew 115 ps at TT; skew 117.8 insertion 385.0 at SS
+gates_trial_2,runs/09_power_recovery.rst,power 86bff8d,clock tree,-324.9,-77299.1,-304.8,,,,661 of 687 gates one level up: dropped
+gates_trial_3,runs/09_power_recovery.rst,power 1128fc6,routed,1.8,0.0,3.0,12,,,gates beside their flops; skew 122.0 insertion 398.7 slew 117.5
+gates_trial_4,runs/09_power_recovery.rst,power 86bff8d,routed,15.9,0.0,4.6,15,,,small gates drive their flops as ICGx3; skew 86.7 insertion 351.9 slew 61.1 (flow figures at global route)

@@ -1,0 +1,155 @@
+Power recovery for release 1.2, first trials
+============================================
+
+Release 1.1 draws 121.99 mW on the sustained hit workload, and release 1.2
+must bring that under 97.5 mW, with the cells' own power (power less the
+macros') under 28.3 mW, and every other target held. This record starts
+with where release 1.1's power goes, then covers the first trial layouts of
+the new build with SRAM and register clock gates. No full sign-off run of
+release 1.2 has been made yet.
+
+All power figures come from the sign-off command's power check at TT on the
+workload run (5,970 cycles at 1 ns) and are tabled by
+``scripts/power_table.py``. The macro figures rest on the macro models'
+Liberty, which charges every clock edge whatever the enables, plus the
+specification's added 31.2 mW, so they are estimates.
+
+Release 1.1
+-----------
+
+A clean build of release 1.1 (commit 48193c5, ``make synth final
+eco-layout``) with the power check alone gave::
+
+    PASS  power        3 of 3 items passed, 994 s
+    figures: power_mw=121.99
+
+================  ======  ======  ===========================================
+Group             Cells   mW      Notes
+================  ======  ======  ===========================================
+macros            16      88.57   57.37 Liberty, 31.20 added estimates
+sequential        12,741  16.65   every flop clocked in every cycle
+combinational     47,304  11.42
+clock             503     5.35    buffers and the 40 RTL clock gates
+total                     121.99  internal 73.59, switching 15.01, leakage 2.19
+================  ======  ======  ===========================================
+
+The macros are most of it. Each bank macro's Liberty charges 2.70 mW of
+internal power for its clock edges, and each tag register file 5.38 mW
+for its two clocks, while a bank's chip enable is high only 52.5% (bank 0)
+and 51.7% (bank 1) of the time and a tag file's write enable 9.1 to 9.3%.
+Every macro clock pin made two transitions a cycle. Per copy, by unit
+(Liberty only, without the added estimates):
+
+===============  ======  ======  =====  ===================
+Unit (main)      Cells   mW      Flops  Quiet flops (< 2%)
+===============  ======  ======  =====  ===================
+bank 0           297     9.23    290    0
+bank 1           297     9.27    290    0
+tag lookup       981     12.19   852    461
+order queue      1,131   1.39    1,131  1,107
+miss tracker     1,074   1.36    1,074  1,042
+intake           675     0.89    674    482
+response         1,114   0.83    1,102  807
+fill             265     0.53    265    2
+scrubber         52      0.07    52     41
+===============  ======  ======  =====  ===================
+
+The checker copy is within 0.2 mW of the main copy on every row, and the
+lockstep band draws 2.29 mW in 1,252 flops, of which 134 are quiet. Cells
+that synthesis names by number go to their copy by the DEF's regions: about
+8.3 mW of logic and clock buffers in each copy and 0.9 mW in the band. In
+all, 8,041 of the 12,741 flops change in fewer than 2% of the workload's
+cycles (release 1.0 had 8,051 of 12,715) and draw 8.47 mW, nearly all of it
+at their clock pins.
+
+The specification's power estimate is rewritten from these figures (Power,
+in the Floorplan section): the old one, about 58 mW, left out the macro
+models' clock energy.
+
+SRAM and register clock gates
+-----------------------------
+
+The first trial (commits be462cc to 56edcf1) gates each bank macro's clock
+and each tag file's write clock in its wrapper, with an enable that
+registers give one cycle ahead of the macro's own, and lets synthesis gate
+every register enable of eight bits or more outside the lockstep band and
+the port registers (613 gates for 4,658 bits). Its routed layout gave:
+
+==================  ========  =========  ======
+Group (mW)          1.1       trial 1    change
+==================  ========  =========  ======
+macros              88.57     62.63      -25.94
+sequential          16.65     11.36      -5.29
+combinational       11.42     12.24      +0.82
+clock               5.35      5.68       +0.33
+total               121.99    91.90      -30.09
+cells' own          33.42     29.27      -4.15
+==================  ========  =========  ======
+
+The bank macros' clock pins now make 1.05 transitions a cycle (1.03 in bank
+1), so each runs in 52.5% (51.7%) of the cycles, the same as its chip
+enable: on this workload the registered enable is exact. Their internal
+power fell from 2.70 to 1.40 to 1.42 mW each. The tag files' write clocks
+make 0.18 to 0.19 transitions a cycle (9.1 to 9.3%), and their internal
+power fell from 5.38 to 2.94 mW, the read clock's half. The total meets the
+97.5 mW goal; the cells' own power misses 28.3 mW by 1.0 mW. The quiet flops
+now draw 3.71 mW (from 8.47), most of it in flops that synthesis left
+ungated: the tag lookup's pseudo-LRU rows (three bits each) and the miss
+tracker's small per-entry fields.
+
+Sign-off timing on that layout (``--only slack,clocks,electrical``): setup
++22.3 ps at SS and hold +6.3 ps at FF in both modes, so every gate enable,
+SRAM gates included, met its clock-gating check. The clocks check failed::
+
+    FAIL  clocks       8 of 10 items passed, 1918 s
+            fail slew/func/TT: 115.03 ps (at most 60), u_checker.u_intake.data_second_bit[1]$_DFFE_PP_/CLK; 221 of 12741 pins over
+
+and the project's clock check gave 117.8 ps of skew at SS (limit 80) and
+385.0 ps of insertion to the flops (limit 350). The late and slow pins sat
+behind small register gates. Placement had pulled each gate towards the
+logic of its enable, up to 80 um from its flops, and the tree builder hung
+the gate on a leaf, as it would a flop, with a buffer behind it even for
+eight flops::
+
+    234.7 ^ clkbuf_leaf_8_clk/Y (BUFx8_ASAP7_75t_L)
+    323.6 ^ clockgate$_579/GCLK (ICGx1_ASAP7_75t_L)     slew 152.6
+    384.3 ^ clkbuf_0__014784_/Y (BUFx12_ASAP7_75t_L)
+    384.6 ^ u_main.u_scrubber.init_row[0]$_DFFE_PP_/CLK
+
+Clock tree trials
+-----------------
+
+Each trial below changed the clock tree stage alone, but for the third,
+which also made the tag lookup's pending write load only with a write
+(commit 86bff8d, 134 more gated flops a copy). Figures are from the
+project's clock check on the routed and extracted layout at SS, and the
+clock slew at TT from the same parasitics.
+
+============================================  ========  =========  ========  ===========
+Trial                                         Skew      Insertion  Slew TT   Note
+============================================  ========  =========  ========  ===========
+1 gates where placement left them             117.8     385.0      115.0     221 pins over 60
+2 every late gate one level up                                               setup -325 ps
+3 gates moved beside their flops              122.0     398.7      117.5     207 over 55
+4 small gates drive their flops (ICGx3)       86.7      351.9      61.1      52 over 55
+============================================  ========  =========  ========  ===========
+
+The second trial moved 661 of 687 gates to the net above their leaf, which
+loaded the upper tree with gate pins and made the flops behind them later,
+not earlier (setup -324.9 ps after repair at the clock tree stage); it was
+dropped. In the third, the moved gates still fed a buffer each, and the new
+134-flop write data group had the slowest pins. In the fourth, a gate of up
+to 16 flops loses the builder's buffer and drives its flops as an ICGx3
+(605 gates), and a larger one becomes an ICGx4 ahead of its tree (40).
+That brought the gated flops' mean to 268.0 ps against the free flops'
+272.4 ps; the latest flops (327.5 ps) sit behind a few gates whose own
+leaf is late, such as ``clockgate$_647`` (clock pin at 309.0 ps).
+
+Open
+----
+
+Skew (86.7 ps) and insertion (351.9 ps) still break the specification's
+limits by a few picoseconds, the clock slew (61.1 ps) the sign-off limit,
+and the cells' own power the 28.3 mW goal. None of the netlist bench,
+equivalence, mutants, the scan shift and four-state checks, or a full
+sign-off run has been made on these layouts.
