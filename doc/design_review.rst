@@ -344,3 +344,73 @@ release 1.1's.
        million cycles.
      - the specification's derivation (Forced scrub, Cost and bound), and
        the bench figures' goals in the ECO's sign-off configuration
+
+Power recovery (release 1.2)
+----------------------------
+
+The plan of release 1.2, which gates the SRAM clocks and the quiet
+registers to cut power on the sustained hit workload, was reviewed in the
+same way before it was built, against the specification, the interface,
+the RTL of the banks, SRAM wrappers, clock gate, tag lookup, lockstep band,
+scrubber and fill, and the macro Liberty that the power check used. The
+power arithmetic was recomputed and held (bank chip enables high in 52.5%
+and 51.7% of cycles, tag file write enables in 9.1 to 9.3%, 15.5 and
+9.8 mW of savings for exact enables). Slack figures in the failing cases
+are readings of release 1.1's sign-off run and clock tree, not new runs.
+
+Of the covering runs, the bench on the RTL and a first routed trial of
+release 1.2 have been made. The bench on the netlists and a full sign-off
+run of release 1.2 have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - P1
+     - The bank's chip enable comes through the compare result, because a
+       hit that bypasses the queue is decided in the compare cycle. As the
+       gate's enable it would have to settle one gate delay earlier than at
+       the macro (about 56 ps for an ICGx4 at SS) and meet the gate's 42 to
+       52 ps of setup, but release 1.1's worst bank-macro input has only
+       46.9 ps to spare, which leaves about -10 ps. Registering the enable
+       costs a cycle of the 7-cycle latency. Gating on a late copy of it
+       skips the read edge, and both copies then take the previous read's
+       clean codeword, so wrong data leaves unseen by ECC and the
+       comparator.
+     - serious
+     - The bank gate's enable is a superset of the bank's accesses decoded
+       from registers alone (initialization, the fill port register, the
+       order queue head or a compare-stage read with the queue empty, the
+       scrubber due or checking), and the macro's chip enable stays exact.
+       The tag files' write gate takes their write enable, which registers
+       drive, and their read clocks stay free. The enable path is timed
+       from its register to the gate with the gate's delay and setup.
+     - the wrapper assertions in all twelve bench runs on the RTL, which
+       passed. The bad case ``tests/cases/bank_gate_bad.patch``, which drops
+       the fill term from the bank gate's enable and must stop every run on
+       the assertion. All twelve stopped. Sign-off slack at SS
+       on each SRAM gate's enable with the 10 ps margin, where a first
+       routed trial read +22.3 ps of setup slack at SS over all paths, the
+       gate enables among them. The bench on both netlists, not yet run.
+   * - P2
+     - The plan kept the SRAM clock pins 50 ps ahead of the flops, but the
+       tree as built clocks the bank macros at their bank's mean and only
+       the tag files 40 ps ahead, because the bank macros' inputs have 20
+       to 40 ps to spare. Release 1.1's worst bank-macro input, from the
+       miss tracker's state to a check-bit macro, has +46.9 ps. Clocking
+       that macro 50 ps earlier leaves about -3 ps, and the next three
+       paths about -1 ps.
+     - serious
+     - The offsets stay as built, and a gate's delay comes out of the
+       branch ahead of the gate, not out of the offset. A later bank macro
+       clock is the fallback for an enable that cannot meet the gate,
+       within the insertion and hold-buffer limits.
+     - the clock check's arrival of each SRAM clock pin against its group's
+       mean, and sign-off slack at SS into the macros (not yet run in full
+       sign-off). A first routed trial put the bank macros 0 to 18 ps ahead
+       of their bank's mean and the tag files 52 to 75 ps ahead, at SS.

@@ -319,8 +319,11 @@ response                  2 stages in flight, FIFO of 4 (the port register and 3
                           entries), 4 credits counted from issue to transfer
 status snapshot FIFO      2 entries (interval, mask, reserved count)
 event queue               4 (the port register and 3 waiting), and the loss flag
-clock gates               20 a copy, 4 on each bank read register (one a 72-bit word) and 4
-                          on each response FIFO entry (one a 64-bit word)
+clock gates               in the RTL, 20 a copy, 4 on each bank read register (one a 72-bit
+                          word) and 4 on each response FIFO entry (one a 64-bit word), and 8
+                          SRAM gates a copy (6 bank macro clocks, 2 tag file write clocks).
+                          Synthesis adds one for each register enable of 8 bits or more
+                          (see Clock gating for power).
 ========================= ===================================================================
 
 Outside the initialization, ``req_ready`` is loaded high when the window
@@ -693,10 +696,11 @@ estimate assumed.
 A clock gate stands at the branch level in place of the BUFx8 and drives the
 leaves of its own register group. An ICGx4 there takes 70 ps against the
 buffer's 65 ps. An ICGx1 driving a full leaf would take about 120 ps, so the
-wrapper's cell is sized up by repair or drives a leaf buffer. Only wide
-registers that load on an enable are gated, which gives 20 gates a copy (see
-Tables and queues). The fill port register is not gated. Each gated branch
-has to be balanced against the free ones.
+wrapper's cell is sized up or drives a leaf buffer. Release 1.1 gated only
+the bank read registers and the response FIFO entries, 20 gates a copy.
+Release 1.2 also gates the SRAM clocks and every register enable of eight
+bits or more, but never a port register (see Clock gating for power below).
+Each gated branch has to be balanced against the free ones.
 
 Skew at flops is limited to 80 ps and is budgeted as follows.
 
@@ -753,6 +757,93 @@ that is about 800 flops a chain in the copies and 650 in the band
 at 10 ns with the ports at 40% of the period, which leaves several
 nanoseconds for setup. Shift hold between neighbouring flops is repaired and
 checked like functional hold.
+
+Clock gating for power
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 every macro and almost every flop was clocked in every
+cycle, whether it was used or not, and the macro models charge most of their
+power to the clock edge (see Power under Floorplan). Release 1.2 therefore
+gates the SRAM clocks in the RTL and lets synthesis gate the registers that
+load on an enable.
+
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+Each bank macro's clock and each tag file's write clock pass the ICG of
+``tl1_clock_gate`` inside the SRAM wrapper. The tag files' read clocks stay
+free, because a lookup reads them in nearly every cycle. Reset holds every
+SRAM gate open.
+
+The macro's own chip enable cannot drive its gate. A hit that bypasses the
+queue is decided in the compare stage, and its bank read comes out of the
+compare logic in the same cycle, so the chip enable settles late in the
+cycle. The gate samples its enable one gate delay ahead of the macro's clock
+pin, and needs its setup time before that, so it would miss such a read.
+Registering the chip enable would cost a cycle of the 7-cycle hit latency.
+
+A bank gate's enable is instead a superset of the bank's accesses, decoded
+from register outputs alone, so it settles early in the cycle. The macro's
+chip enable stays combinational and exact, so the macro is accessed in the
+same cycles as before. The enable is high when any of these terms is high for
+that bank.
+
+============== =================================================== ===============================
+Term           High when                                           Access covered
+============== =================================================== ===============================
+initialization the initialization runs                             the zero writes after reset
+fill           the fill port register holds a beat for the bank    the beat's write
+queue head     the head is a read on the bank and its line is      the head's issue
+               present
+compare stage  the queue is empty and a read request in the        a hit that bypasses the queue
+               compare stage is on the bank
+scrubber       the scrubber is due on a row of the bank, or is in  the scrub read, and its rewrite
+               its check state on the bank                         whatever the ECC result
+============== =================================================== ===============================
+
+A term can be high without its access, for example when a fill or the
+response credits hold the queue head, and the gate then opens for nothing.
+A tag file's write gate takes the write enable itself
+(``init_tags || write_valid``), which comes from registers.
+
+Each SRAM wrapper holds an assertion that stops the simulation when ``ce``
+is high in a cycle in which the gate's enable is low, and the tag file's
+wrapper does the same for its write enable. The bench needs these
+assertions, because an enable that leaves out an access is not caught by ECC
+or by the comparator. The macro skips the edge and leaves the previous read
+on its outputs, a clean codeword in both copies.
+
+Register clock gates
+^^^^^^^^^^^^^^^^^^^^
+
+Synthesis infers one clock gate for each register enable that has at least
+eight bits behind it. The lockstep band, the comparator and the port
+registers are never gated. The band and the comparator load in every cycle,
+and the port registers stay on free branches because the port budgets count
+from the mean clock arrival.
+The first trial build of release 1.2 had 613 inferred gates, beside the 40
+that the RTL places on the bank read registers and response FIFO entries.
+
+Every gate takes its test enable from ``scan_en``, so scan shift clocks
+every flop. The SRAM gates are ICGx4, because each drives a macro clock pin
+of about 25 fF, where an ICGx1 takes about 130 ps at SS. The floorplan
+stage sizes them.
+
+Clock tree with gates
+^^^^^^^^^^^^^^^^^^^^^
+
+The SRAM clock offsets stay as the tree was built in release 1.1. A bank
+macro's clock aims at the mean arrival of its own bank's registers, and a
+tag file's clocks aim 40 ps ahead of the mean of its copy. A gate's delay
+comes out of the branch ahead of the gate, not out of the offset, so a
+gated SRAM branch starts from an earlier trunk buffer than a free one.
+
+A gate's enable path runs from its register to the gate and counts the
+gate's delay and setup. It must meet the clock-gating setup check at SS with
+the 10 ps sign-off margin. Where a bank gate's enable cannot, the fallback
+is a later clock on that bank's macros, within the 350 ps insertion limit
+and the hold-buffer limit. The gated register branches are balanced against
+the free ones within the skew budget above.
 
 Timing budgets
 --------------
@@ -973,29 +1064,124 @@ Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and an M7, M8 and M9 mesh whose M8 and M9 straps are the block's
 supply pins. Macros are joined from their M4 pins to M5.
 
-The specification limits static IR drop to 3% per rail at the stated macro
-powers. A rough estimate of the block's power at TT (0.7 V) follows. The
-clock row was first estimated for 9,000 flops and is scaled here to the
-12,707 of synthesis.
+Power
+~~~~~
 
-=========================== ===================================================== ==========
-Part                        Basis                                                 mW
-=========================== ===================================================== ==========
-macros                      the specification's 3.0, 1.0 and 0.8 mW a macro       31.2
-clock                       12,707 flop clock pins at about 0.7 fJ a cycle, and
-                            the clock net, scaled from 12 mW for 9,000 flops      17
-logic and flop data         52,000 cells at a 10% toggle rate and about 1 fJ a
-                            toggle, doubled for glitches in the ECC trees         10
-leakage                     1.3 nW a flop and under 0.7 nW a gate                 under 0.1
-total                                                                             about 58
-=========================== ===================================================== ==========
+The specification limits static IR drop to 3% per rail at its stated macro
+powers of 3.0, 1.0 and 0.8 mW a macro. These are estimates, and sign-off
+adds them to each macro's power from its own Liberty model. Sign-off's power
+check takes the activity of the sustained hit workload (``test=workload``,
+5,970 cycles) at TT (0.7 V). In release 1.1 it gave the figures below, in a
+clean build of commit 48193c5 with the power check run alone. The macro
+figures rest on the typical-only SRAM models and are estimates, and so is
+every total that includes them.
 
-That is about 83 mA in each of VDD and VSS. Three percent of 0.7 V is
-21 mV, so the grid may have at most about 0.25 ohm of effective resistance
-from the supply pins to the worst cell on each rail. The macros draw more
-than half of the current, all of it in the south columns, so the joins from
-their M4 pins to M5 carry more than half of the block's current. Sign-off
-measures the drop with the activity of the sustained hit workload.
+=========================== =========================================== ==========
+Group                       Basis                                       mW
+=========================== =========================================== ==========
+macros, own models          the macro Liberty (estimate)                57.37
+macros, added               the specification's 3.0, 1.0 and 0.8 mW     31.20
+                            a macro (estimate)
+sequential cells            cell Liberty                                16.65
+combinational cells         cell Liberty                                11.42
+clock buffers and gates     cell Liberty                                5.35
+total                       (estimate)                                  121.99
+=========================== =========================================== ==========
+
+Without the added macro powers the total is 90.79 mW, which splits as
+follows.
+
+=========================== ==========
+Kind                        mW
+=========================== ==========
+internal                    73.59
+switching                   15.01
+leakage                     2.19
+=========================== ==========
+
+The plan's first estimate, about 58 mW, left out the clock energy of the
+macro models. Each 256x128 and 256x32 macro's Liberty charges about 2.70 mW
+at 1 GHz for its clock edges, whatever its enables do (2.700 mW of internal
+power in each of the 12 bank macros), and each 64x64 register file 5.38 mW
+for its two clocks. That is 53.9 mW of the macros' own 57.37 mW.
+
+=========================== ===== ================= ================ ==========
+Macro                       Count Own model (mW)    Clock edges (mW) Added (mW)
+=========================== ===== ================= ================ ==========
+256x128 data                8     2.87 to 3.01      2.70             3.0
+256x32 check bits           4     2.87 to 3.01      2.70             1.0
+64x64 tag register file     4     5.51              5.38             0.8
+=========================== ===== ================= ================ ==========
+
+Most of that clock energy is spent on idle macros. On the workload the
+macros' enables are high for these shares of the time.
+
+=============================== ==============
+Enable                          High
+=============================== ==============
+bank 0 chip enable              52.5%
+bank 1 chip enable              51.7%
+tag file write enable           9.1 to 9.3%
+tag file read enable            91%
+=============================== ==============
+
+The flops are mostly quiet as well. Of the 12,741 flops, 8,041 change in
+fewer than 2% of the workload's cycles, yet nearly all of them are clocked
+in every cycle. In each copy they are as follows.
+
+=============================== ========= ===========================
+Unit                            Flops     Changing in under 2%
+=============================== ========= ===========================
+order queue                     1,131     1,107
+miss tracker                    1,074     1,042
+response                        1,102     807
+intake                          674       482
+tag lookup                      852       about 460
+scrubber                        52        41
+=============================== ========= ===========================
+
+The lockstep band moves in every cycle, and only 134 of its 1,252 flops are
+quiet.
+
+Release 1.2 aims at the figures below, as goals of the build's sign-off
+configuration. The cells' own power is ``power_mw`` less
+``macro_power_mw``. It is reported beside the total because the macro
+savings rest on the macro model.
+
+=============================== =============== ==========================
+Figure                          Release 1.1     Release 1.2 aim
+=============================== =============== ==========================
+``power_mw``                    121.99 mW       at most 97.5 mW (20% less)
+cells' own power                33.42 mW        at most 28.3 mW (about 15%
+                                                less)
+=============================== =============== ==========================
+
+The expected savings are estimates.
+
+=============================== ================================================ ==========
+Saving                          Basis                                            mW
+=============================== ================================================ ==========
+bank macro clocks               12 x 2.70 mW in the cycles that the gate is      about 13
+                                shut, 15.5 for an exact enable (48% of
+                                cycles), less for the superset
+tag file write clocks           4 x 2.69 x 0.91                                  9.8
+register gates                  the cells' aim, 33.42 less 28.3                  about 5
+=============================== ================================================ ==========
+
+The macro savings alone give about 99 mW, so the aim needs the register
+gates as well. Both macro savings rest on the macro model's energy per
+clock edge. A compiled SRAM with its enable low draws far less than the
+model charges, so on silicon the saving would be smaller.
+
+At about 122 mW the block draws about 174 mA in each of VDD and VSS. Three
+percent of 0.7 V is 21 mV, so the grid may have at most about 0.12 ohm of
+effective resistance from the supply pins to the worst cell on each rail.
+The macros draw about 73% of the current, all of it in the south columns,
+so the joins from their M4 pins to M5 carry most of the block's current.
+Sign-off measures the drop with the activity of the sustained hit workload.
+In release 1.1 its drop check read 2.81% on VDD and 2.52% on VSS at
+121.99 mW, an estimate because the SRAM models are typical-only. The lower
+power of release 1.2 should lower the drop.
 
 Size
 ----
@@ -1062,6 +1248,11 @@ hold +5.6 ps at FF at sign-off, 306.5 ps of insertion to the flops and
 FF, 2.80% hold buffers and 7.89% SLVT cells, with the die unchanged. The
 README's table and the run record "The forced scrub as an ECO, and release
 1.1" give the rest.
+
+Release 1.2 keeps every target above and adds two power aims, at most
+97.5 mW in all and 28.3 mW for the cells alone on the sustained hit
+workload (see Power under Floorplan). Release 1.2 has no full sign-off run
+yet.
 
 Verification
 ------------
