@@ -10,7 +10,9 @@ from collections import defaultdict
 
 UTILIZATION = 0.53
 # The outline snaps to whole rows and sites, which moves the utilization by
-# under 0.3 points, so half a point is allowed.
+# under 0.3 points, so half a point is allowed. The die is fixed from the
+# frozen netlist, so a later, smaller netlist (release 1.2's clock gates
+# took out the enable multiplexers) may fill less of it, never more.
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 4.0
 # Die fixed at RTL freeze, in um
@@ -184,9 +186,9 @@ def check_utilization(check, floorplan, masters):
         if master["class"] in ("CORE", "BLOCK"):
             area += master["width"] * master["height"]
     utilization = area / core_area
-    check.report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.report(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
                  f"floorplan: utilization {100 * utilization:.2f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
-                 f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%)")
+                 f"(at most {100 * UTILIZATION:.0f} + {100 * UTILIZATION_TOLERANCE:.1f}% on the die fixed at RTL freeze)")
     width = floorplan.die[2] - floorplan.die[0]
     height = floorplan.die[3] - floorplan.die[1]
     check.report(abs(width - FROZEN_DIE[0]) < 1e-6 and abs(height - FROZEN_DIE[1]) < 1e-6,
