@@ -139,6 +139,21 @@ group_clock_cells $clock_cells
 # a larger gate becomes an ICGx4 ahead of its tree.
 set small_gate [$db findMaster ICGx3_ASAP7_75t_L]
 set large_gate [$db findMaster ICGx4_ASAP7_75t_L]
+
+# An ICGx3 left up to 61 ps of slew at TT on eight flops spread over more
+# than 25 um of wire, against sign-off's 60 ps, so such a gate is an ICGx5.
+set wide_gate [$db findMaster ICGx5_ASAP7_75t_L]
+set wide_span [dbu 25.0]
+proc span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set direct 0
 set unbuffered 0
 set buffered 0
@@ -161,7 +176,7 @@ foreach inst $gates {
       foreach iterm $flops {
         $iterm connect $gated_net
       }
-      $inst swapMaster $small_gate
+      $inst swapMaster [expr {[span $gated_net] > $wide_span ? $wide_gate : $small_gate}]
       incr unbuffered
       continue
     }

@@ -132,6 +132,7 @@ Trial                                         Skew      Insertion  Slew TT   Not
 2 every late gate one level up                                               setup -325 ps
 3 gates moved beside their flops              122.0     398.7      117.5     207 over 55
 4 small gates drive their flops (ICGx3)       86.7      351.9      61.1      52 over 55
+7 as 4, wide ones ICGx5                       82.3      343.2      59.4      33 over 55
 ============================================  ========  =========  ========  ===========
 
 The second trial moved 661 of 687 gates to the net above their leaf, which
@@ -145,11 +146,48 @@ That brought the gated flops' mean to 268.0 ps against the free flops'
 272.4 ps; the latest flops (327.5 ps) sit behind a few gates whose own
 leaf is late, such as ``clockgate$_647`` (clock pin at 309.0 ps).
 
+The fourth layout's power (power check alone, commit 0a5eaf4) meets both
+goals:
+
+==================  ========  =========  =========  ======
+Group (mW)          1.1       trial 1    trial 4    goal
+==================  ========  =========  =========  ======
+macros              88.57     62.63      62.67
+sequential          16.65     11.36      11.04
+combinational       11.42     12.24      11.85
+clock               5.35      5.68       5.23
+total               121.99    91.90      90.79      97.5
+cells' own          33.42     29.27      28.11      28.3
+==================  ========  =========  =========  ======
+
+Of the 1.16 mW that the cells gained from the first trial, the tag lookup's
+pending write, which now loads only with a write, gave 0.14 mW a copy in its
+flops (1.157 to 1.014 mW), and the tag files' write pins no longer move
+between writes; the clock lost 0.45 mW with the 605 buffers behind small
+gates, and the combinational logic 0.39 mW.
+
+A sixth trial moved the 19 gates whose latest flop came over 30 ps after
+the free flops' mean (by the flow's own estimate) up a level. The route
+stage refused it: hold missed by 79.7 ps at global route, on scan paths
+into flops whose gate now hung two levels higher than meant, 100 ps before
+their neighbours::
+
+    Error: 6_route.tcl, 95 not routed in detail: overflow on 7 gcell edges, setup 4.2 ps, hold -79.7 ps
+
+so gates stay on the leaf that the builder chose.
+
+The slow pins of the fourth layout sat behind ICGx3 gates whose eight
+flops spread over more than 25 um of wire. In the seventh, such a gate is
+an ICGx5: the clock slew at TT came down to 59.4 ps and insertion to
+343.2 ps, and skew to 82.3 ps, between an early gated group of the checker's
+intake (236.7 ps) and the scrubber's force count (319.1 ps).
+
 Open
 ----
 
-Skew (86.7 ps) and insertion (351.9 ps) still break the specification's
-limits by a few picoseconds, the clock slew (61.1 ps) the sign-off limit,
-and the cells' own power the 28.3 mW goal. None of the netlist bench,
+On the seventh layout the skew (82.3 ps) still breaks the specification's
+80 ps by 2.3 ps, insertion (343.2 ps) is inside the 350 ps limit but over
+the 300 ps budget, and the clock slew (59.4 ps) is 0.6 ps inside sign-off's
+limit by the project's own reading. None of the netlist bench,
 equivalence, mutants, the scan shift and four-state checks, or a full
 sign-off run has been made on these layouts.

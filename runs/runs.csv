@@ -31,3 +31,6 @@ gates_trial_1,runs/09_power_recovery.rst,power 56edcf1,sign-off timing and power
 gates_trial_2,runs/09_power_recovery.rst,power 86bff8d,clock tree,-324.9,-77299.1,-304.8,,,,661 of 687 gates one level up: dropped
 gates_trial_3,runs/09_power_recovery.rst,power 1128fc6,routed,1.8,0.0,3.0,12,,,gates beside their flops; skew 122.0 insertion 398.7 slew 117.5
 gates_trial_4,runs/09_power_recovery.rst,power 86bff8d,routed,15.9,0.0,4.6,15,,,small gates drive their flops as ICGx3; skew 86.7 insertion 351.9 slew 61.1 (flow figures at global route)
+gates_trial_4_power,runs/09_power_recovery.rst,power 0a5eaf4,power check,,,,,,,90.79 mW (cells 28.11 mW): both power goals met
+gates_trial_6,runs/09_power_recovery.rst,power 0a5eaf4,global route,4.2,,-79.7,7,,,19 late gates one level up; route stage refused it on hold
+gates_trial_7,runs/09_power_recovery.rst,power 86bff8d,routed,10.9,0.0,4.7,6,,,small gates over 25 um of wire as ICGx5; skew 82.3 insertion 343.2 slew 59.4 (flow figures at global route)
