@@ -185,10 +185,12 @@ check-cells-bad:
 	  echo "check-cells-bad: the check did not fail on its limits"; exit 1; \
 	fi
 
-# Pictures of the routed layout and its clock tree, drawn by OpenROAD's viewer
+# Pictures of the routed layout and its clock tree, drawn by OpenROAD's
+# viewer, and the placement by region with the clock gates in red
 .PHONY: final-pictures
 
 final-pictures: $(FLOW_DIR)/6_final.def flow/picture.tcl flow/clock_picture.tcl
+	python3 scripts/placement_picture.py --def $< --mark '^ICG' $(CELL_LEFS) --out $(FLOW_DIR)/6_final_gates.png
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/6_final.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/picture_final.log; exit 1; }

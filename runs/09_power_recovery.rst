@@ -133,6 +133,7 @@ Trial                                         Skew      Insertion  Slew TT   Not
 3 gates moved beside their flops              122.0     398.7      117.5     207 over 55
 4 small gates drive their flops (ICGx3)       86.7      351.9      61.1      52 over 55
 7 as 4, wide ones ICGx5                       82.3      343.2      59.4      33 over 55
+8 as 7, a buffer ahead of 58 early gates      84.3      345.3      58.2      32 over 55
 ============================================  ========  =========  ========  ===========
 
 The second trial moved 661 of 687 gates to the net above their leaf, which
@@ -181,6 +182,19 @@ flops spread over more than 25 um of wire. In the seventh, such a gate is
 an ICGx5: the clock slew at TT came down to 59.4 ps and insertion to
 343.2 ps, and skew to 82.3 ps, between an early gated group of the checker's
 intake (236.7 ps) and the scrubber's force count (319.1 ps).
+
+The eighth trial put a buffer ahead of the 58 gates whose flops all came
+over 20 ps before the free flops' mean by the flow's estimate. On the
+extracted layout the earliest flop then sat behind another gate that the
+estimate had not counted as early (the checker's order queue, 236.8 ps),
+and skew rose to 84.3 ps, so it was not kept. The flow's placement
+estimate (clock wires at M5's resistance) puts the free flops' mean at
+301.7 ps where extraction gives 265 to 272 ps, which makes rules that pick
+gates by their arrival at the clock tree stage unreliable at this scale.
+
+Pictures: ``09_placement.png`` shows the seventh layout by region (main
+blue, checker green, band yellow, macros grey) with its 703 clock gates in
+red, and ``09_final.png`` the routed layout.
 
 Open
 ----
