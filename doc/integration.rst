@@ -15,6 +15,18 @@ in SIGNOFF PASS with the release bars, and every own check passed on both
 layouts. Every figure below comes from release 1.1's build unless it says
 otherwise.
 
+Release 1.2, in work
+--------------------
+
+Release 1.2 is not handed over yet. It is a new build on release 1.1's
+outline, macro places and pins, with the SRAM clocks and the quiet
+registers behind clock gates, and nothing changes at the ports: the same
+pins, layers, budgets and behaviour. The power on the sustained hit
+workload falls from 121.99 mW to about 91 mW (90.79 mW on a trial layout,
+an estimate since the SRAM models charge power per clock edge), so the
+IR-drop figures below become pessimistic. Its timing models, views and
+abstract will replace release 1.1's as a set once its release run passes.
+
 Changes from release 1.0
 ------------------------
 
