@@ -230,10 +230,6 @@ dict for {region pins} $sinks {
   puts "scan enable: $region tree of $level levels over $count pins"
 }
 
-# Pins again, now that the cells stand near their final places
-constrain_pins
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
-
 # Scan enable from its pin
 # The three roots sit on the port's own net, up to 300 um from the pin on
 # the east edge, and the port's driver alone left over 400 ps of slew at the

@@ -292,39 +292,6 @@ proc region_at {inst} {
   return band
 }
 
-# Pin edges: request and response over the main copy's east half, miss and
-# fill below it, fault and scan on the east edge. The east edge has rows only
-# above the macro columns, so its pins keep to that stretch, where their
-# buffers can stand.
-proc constrain_pins {} {
-  set block [ord::get_db_block]
-  set main [family_span main]
-  set half [microns [expr {([lindex $main 0] + [lindex $main 2]) / 2}]]
-  set east [microns [lindex $main 2]]
-  set macro_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
-    }
-  }
-  set band_bottom [expr {[microns $macro_top] + 2.0}]
-  set top [microns [[$block getDieArea] yMax]]
-  set north {}
-  set south {}
-  set side {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    switch -glob -- $name {
-      req_* - resp_* { lappend north $name }
-      miss_* - fill_* { lappend south $name }
-      fault_* - scan_* { lappend side $name }
-    }
-  }
-  set_io_pin_constraint -pin_names $north -region top:$half-$east
-  set_io_pin_constraint -pin_names $south -region bottom:$half-$east
-  set_io_pin_constraint -pin_names $side -region right:$band_bottom-$top
-}
-
 # Macros fixed inside the core and clear of each other by at least a gap
 proc check_macros {gap} {
   set block [ord::get_db_block]
@@ -352,23 +319,4 @@ proc check_macros {gap} {
     }
   }
   return $macros
-}
-
-# Bounding box of the regions of a copy or the band
-proc family_span {name} {
-  set span {}
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[family [$region getName]] ne $name} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$span eq ""} {
-        set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-      lassign $span x0 y0 x1 y1
-      set span [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-  }
-  return $span
 }
