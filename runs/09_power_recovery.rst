@@ -134,6 +134,7 @@ Trial                                         Skew      Insertion  Slew TT   Not
 4 small gates drive their flops (ICGx3)       86.7      351.9      61.1      52 over 55
 7 as 4, wide ones ICGx5                       82.3      343.2      59.4      33 over 55
 8 as 7, a buffer ahead of 58 early gates      84.3      345.3      58.2      32 over 55
+9 as 7, pins of release 1.1                   85.6      328.2      61.2      56 over 55
 ============================================  ========  =========  ========  ===========
 
 The second trial moved 661 of 687 gates to the net above their leaf, which
@@ -191,6 +192,22 @@ and skew rose to 84.3 ps, so it was not kept. The flow's placement
 estimate (clock wires at M5's resistance) puts the free flops' mean at
 301.7 ps where extraction gives 265 to 272 ps, which makes rules that pick
 gates by their arrival at the clock tree stage unreliable at this scale.
+
+Pins
+----
+
+Up to the seventh layout, the pin placer set every pin by the new
+netlist's own placement, as it had for release 1.0, so 656 of the 660
+signal pins moved, and the views of the seventh layout came with a LEF and
+a pin order file that differ from release 1.1's. Release 1.2 must drop into
+release 1.1's slot, so the pin stage now places every port from
+``flow/pins.csv``, release 1.0's pin order written by
+``scripts/pin_order.py`` from its routed DEF (release 1.1 kept it). On the
+ninth layout (commit c6b4bb6) ``make views`` gave a LEF and a pin order file
+equal to release 1.1's, byte for byte. The clock moved with the pins: the
+flops' mean arrival fell from 265.3 to 248.1 ps at SS and insertion to
+328.2 ps, while skew (85.6 ps) and slew (61.2 ps at TT) stayed just over
+their limits.
 
 Pictures: ``09_placement.png`` shows the seventh layout by region (main
 blue, checker green, band yellow, macros grey) with its 703 clock gates in
