@@ -135,6 +135,7 @@ Trial                                         Skew      Insertion  Slew TT   Not
 7 as 4, wide ones ICGx5                       82.3      343.2      59.4      33 over 55
 8 as 7, a buffer ahead of 58 early gates      84.3      345.3      58.2      32 over 55
 9 as 7, pins of release 1.1                   85.6      328.2      61.2      56 over 55
+10 as 9, ICGx5 over 12 um of wire             90.3      327.8      58.9      32 over 55
 ============================================  ========  =========  ========  ===========
 
 The second trial moved 661 of 687 gates to the net above their leaf, which
@@ -207,7 +208,12 @@ ninth layout (commit c6b4bb6) ``make views`` gave a LEF and a pin order file
 equal to release 1.1's, byte for byte. The clock moved with the pins: the
 flops' mean arrival fell from 265.3 to 248.1 ps at SS and insertion to
 328.2 ps, while skew (85.6 ps) and slew (61.2 ps at TT) stayed just over
-their limits.
+their limits. The tenth trial made every small gate whose flops span
+more than 12 um an ICGx5: the slew came inside the limit (58.9 ps), but
+those gates' flops came earlier, down to 214.7 ps, and skew rose to
+90.3 ps, so it was not kept. Slew and skew now pull against each other at
+the small gates, and the next step is to balance each gate's group against
+the free flops from extracted arrivals rather than the placement estimate.
 
 Pictures: ``09_placement.png`` shows the seventh layout by region (main
 blue, checker green, band yellow, macros grey) with its 703 clock gates in
