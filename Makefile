@@ -53,8 +53,9 @@ ci:
 # SIGNOFF_FLAGS can add --record, or --release for the release bars (make
 # release), which compare with the record and so can't write it.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = check-floorplan check-floorplan-bad check-layout scan-shift scan-shift-bad \
-  four-state four-state-netlist four-state-bad check-views check-views-bad
+OWN_CHECKS = check-floorplan check-floorplan-bad check-clock check-clock-bad check-clock-gate-bad \
+  check-cells check-cells-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
+  check-views check-views-bad
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:

@@ -219,12 +219,62 @@ Pictures: ``09_placement.png`` shows the seventh layout by region (main
 blue, checker green, band yellow, macros grey) with its 703 clock gates in
 red, and ``09_final.png`` the routed layout.
 
+Full sign-off run of the seventh layout
+---------------------------------------
+
+``make signoff`` in a clean clone of e6ccbc3 beside a checkout rebuilt the
+seventh layout (its DEF equal to the working build's) and ran the sign-off
+command without the release bars::
+
+    FAIL  clocks       8 of 10 items passed, 3935 s
+            fail slew/func/TT: 61.974 ps (at most 60), u_main.u_tag_lookup.write_data[61]$_DFFE_PP_/CLK; 22 of 12741 pins over
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail cell_power_mw: 28.387 (at most 28.3)
+    FAIL  record       14 of 20 items passed, 0 s
+    figures: ... power_mw=91.053 period_ns=1 setup_slack_ns=0.028725 hold_slack_ns=0.002494 ... cell_power_mw=28.387
+    SIGNOFF FAIL tegmine_tl1 (not signed off): 26 passed; failed: clocks, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed: lock, size (45,892 cells), structure, design,
+crossings, equivalence and the RTL match (both with ``scan_en`` at 0), grid,
+LVS, placement, power, the bench (twelve runs, with the scrub figures
+2,048, 2,048 and 1,028 cycles, 31.968 bytes a cycle, latency 7, mismatch 2),
+parasitics, electrical, slack in both modes at SS, TT and FF, corners,
+macros, IR drop, coverage, routing, exceptions, constraints, SDC,
+gate-level simulation (24 of 24) and DRC on the command's sample. The
+record check fails because ``runs/signoff.csv`` still holds the figures of
+releases 1.0 and 1.1.
+
+The mutants check passed (the thresholds were met) with four survivors. Two
+are release 1.0's (a data macro's chip enable held at 1, bit 13 of the
+checker's corrected data count) and one release 1.1's (a constant bit of
+the miss tracker's ENTRY_FILL compare). The fourth is new and of the kind
+the plan expected: ``head_entry.bank == b[0]`` held at 1 in the order
+queue's term of the bank clock enable, which only opens a bank's gate more
+often, so nothing at the ports can show it. The bench is locked, so its
+test waits for the next functional release.
+
+The power was 91.053 mW, under the 97.5 mW goal, with the cells' own at
+28.387 mW, 0.09 mW over its goal: the ICGx5 gates of the seventh layout
+cost about 0.28 mW against the fourth layout's 28.11 mW. Setup had
++28.7 ps at SS, and hold +2.5 ps at FF, which is inside the command's
+limit but under the specification's 5 ps sign-off margin.
+
+The project's own checks in the same call: the floorplan check passed,
+the clock check failed at SS on skew (82.3 ps) and passed at FF (48.2 ps),
+the cell shares passed (hold buffers 5.67% of cell area, SLVT 10.49% of
+cells), the scan shift passed on all 16 chains, the four-state simulations
+of the RTL and the routed netlist passed, and the views passed their
+checks, each bad case failing as it must. The LEF of that layout was not
+release 1.1's: its pins were placed anew, which the ninth layout mends.
+
 Open
 ----
 
-On the seventh layout the skew (82.3 ps) still breaks the specification's
-80 ps by 2.3 ps, insertion (343.2 ps) is inside the 350 ps limit but over
-the 300 ps budget, and the clock slew (59.4 ps) is 0.6 ps inside sign-off's
-limit by the project's own reading. None of the netlist bench,
-equivalence, mutants, the scan shift and four-state checks, or a full
-sign-off run has been made on these layouts.
+The clock is the main open item: skew at the flops (82.3 ps on the
+seventh layout, 85.6 ps on the ninth, limit 80), the clock slew at the
+tag lookup's write data gates (61.97 ps by the sign-off command on the
+seventh, limit 60), and with them the cells' own power (28.387 mW, goal
+28.3). Hold at FF (+2.5 ps) is under the specification's 5 ps sign-off
+margin. The ninth layout, on release 1.1's pins, has had no full sign-off
+run, and no DRC seed beyond the command's sample has finished on any
+release 1.2 layout.

@@ -37,3 +37,4 @@ gates_trial_7,runs/09_power_recovery.rst,power 86bff8d,routed,10.9,0.0,4.7,6,,,s
 gates_trial_8,runs/09_power_recovery.rst,power 86bff8d,routed,4.9,0.0,5.2,5,,,a buffer ahead of 58 early gates; skew 84.3 insertion 345.3 slew 58.2; not kept
 gates_trial_9,runs/09_power_recovery.rst,power 86bff8d,routed,12.1,0.0,8.3,6,,,pins from release 1.1's pin order file; LEF and pin order equal to 1.1's; skew 85.6 insertion 328.2 slew 61.2 (flow figures at global route)
 gates_trial_10,runs/09_power_recovery.rst,power 86bff8d,routed,,,,,,,small gates over 12 um as ICGx5; skew 90.3 insertion 327.8 slew 58.9; not kept
+signoff_e6ccbc3,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,28.7,0.0,2.5,,0,9511.0,clean clone of e6ccbc3; SIGNOFF FAIL 26 passed; failed clocks (slew 61.97 ps) goals (cell power 28.387 mW) record; 91.053 mW
