@@ -259,6 +259,26 @@ cost about 0.28 mW against the fourth layout's 28.11 mW. Setup had
 +28.7 ps at SS, and hold +2.5 ps at FF, which is inside the command's
 limit but under the specification's 5 ps sign-off margin.
 
+The worst paths of that run, timed again with its parasitics
+(``make worst-paths``)::
+
+    worst paths, func SS:
+    slack_ps,levels,data_ps,wire_pct,launch_clock_ps,capture_clock_ps,start,end
+    28.7,28,930.6,1.2,281.0,266.6,u_checker.u_tag_lookup.s3_op[22]$_DFF_P_,u_checker.u_tag_lookup.write_data[91]$_DFFE_PP_
+    35.2,10,303.9,1.0,290.5,231.3,miss_ready,u_main.u_miss_tracker.request_count[4]$_DFF_P_
+    worst paths, func FF:
+    2.5,2,120.9,25.4,139.3,203.4,u_checker.u_scrubber.position[6]$_DFFE_PP_,u_checker.g_bank[1].u_bank.u_data_low.u_macro
+    2.7,3,124.8,10.9,136.2,204.1,u_checker.g_bank[0].u_bank.g_word[3].word[24]$_DFF_P_,u_checker.g_bank[1].u_bank.u_data_high.u_macro
+
+At SS the worst setup path runs from the compare stage into the tag
+lookup's pending write data, which now loads only with a write, so its
+enable is the compare's whole decision. At FF every hold path under 5 ps
+ends at a checker bank macro's input: by the clock check at FF the
+checker's four data macros come 29 to 32 ps after their bank's mean, where
+the main copy's come up to 16 ps ahead of theirs. Their branches were
+aimed at SS alone, so the next step is to aim them at both corners, or to
+pad those inputs for hold.
+
 The project's own checks in the same call: the floorplan check passed,
 the clock check failed at SS on skew (82.3 ps) and passed at FF (48.2 ps),
 the cell shares passed (hold buffers 5.67% of cell area, SLVT 10.49% of
