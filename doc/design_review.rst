@@ -358,9 +358,12 @@ and 51.7% of cycles, tag file write enables in 9.1 to 9.3%, 15.5 and
 9.8 mW of savings for exact enables). Slack figures in the failing cases
 are readings of release 1.1's sign-off run and clock tree, not new runs.
 
-Of the covering runs, the bench on the RTL and a first routed trial of
-release 1.2 have been made. The bench on the netlists and a full sign-off
-run of release 1.2 have not run yet.
+Of the covering runs, the bench on the RTL, the routed trials and one full
+sign-off run of release 1.2 (commit e6ccbc3, run record "Power recovery for
+release 1.2, first trials") have been made. That run passed the bench on
+both netlists (24 of 24), the equivalence and RTL checks and slack at SS;
+it failed on clock slew and the cells' own power, and its hold at FF
+(+2.5 ps, into the checker's data macros) is under the 5 ps margin.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +414,8 @@ run of release 1.2 have not run yet.
        clock is the fallback for an enable that cannot meet the gate,
        within the insertion and hold-buffer limits.
      - the clock check's arrival of each SRAM clock pin against its group's
-       mean, and sign-off slack at SS into the macros (not yet run in full
-       sign-off). A first routed trial put the bank macros 0 to 18 ps ahead
-       of their bank's mean and the tag files 52 to 75 ps ahead, at SS.
+       mean, and sign-off slack at SS into the macros. A first routed trial
+       put the bank macros 0 to 18 ps ahead of their bank's mean and the tag
+       files 52 to 75 ps ahead, at SS. The full run of e6ccbc3 passed setup
+       at SS; at FF the checker's data macros came 29 to 32 ps after their
+       bank's mean and hold into them had only 2.5 ps, an open item.
