@@ -279,6 +279,12 @@ the main copy's come up to 16 ps ahead of theirs. Their branches were
 aimed at SS alone, so the next step is to aim them at both corners, or to
 pad those inputs for hold.
 
+After the run, one DRC seed alone on the same GDS (``--only drc --seed
+31``, 35 minutes) passed, with the 14 rules that stock blocks also break
+left unjudged; with the run's own sample that covers 156 of the die's 473
+windows (``scripts/drc_windows.py``). The issue's four seeds were not
+reached.
+
 The project's own checks in the same call: the floorplan check passed,
 the clock check failed at SS on skew (82.3 ps) and passed at FF (48.2 ps),
 the cell shares passed (hold buffers 5.67% of cell area, SLVT 10.49% of
@@ -296,5 +302,5 @@ tag lookup's write data gates (61.97 ps by the sign-off command on the
 seventh, limit 60), and with them the cells' own power (28.387 mW, goal
 28.3). Hold at FF (+2.5 ps) is under the specification's 5 ps sign-off
 margin. The ninth layout, on release 1.1's pins, has had no full sign-off
-run, and no DRC seed beyond the command's sample has finished on any
-release 1.2 layout.
+run, and the seventh has one DRC seed beside the command's sample, not
+four.
