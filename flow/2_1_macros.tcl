@@ -73,10 +73,13 @@ proc group_of_name {name} {
   return $copy
 }
 # The data macros stand outside their channel but join their bank's group,
-# so that the gates that drive them are counted with the bank.
+# so that the gates that drive them are counted with the bank. Cells that
+# synthesis named itself join by connection below: its clock gates
+# (clockgate$_N) carry no unit's name, and by name they would all go to the
+# band, up to 190 um from the flops they clock.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^_[0-9]+_$} $name] && ![is_physical_only $inst]} {
+  if {![regexp {^_[0-9]+_$|^clockgate\$_[0-9]+$} $name] && ![is_physical_only $inst]} {
     [$block findGroup [group_of_name $name]] addInst $inst
   }
 }

@@ -247,6 +247,30 @@ def check_regions(check, placed, masters):
     wrong = [name for name in placed.components
              if re.match(r"^u_(main|checker)[./]", name) and region_of(name, placed) != re.split(r"[./]", name)[0][2:]]
     check.report(not wrong, f"regions: cells named in a copy are grouped with it ({len(wrong)} are not{', such as ' + wrong[0] if wrong else ''})")
+    # A clock gate clocks registers of one copy (or of the band) and stands
+    # in that copy's region, beside them. Synthesis names its own gates
+    # without a unit, so the name rule above does not reach them.
+    gates = 0
+    astray = []
+    drivers = {}
+    for net, pins in placed.nets.items():
+        for inst, pin in pins:
+            if pin == "GCLK":
+                drivers[inst] = net
+    for name, component in placed.components.items():
+        if not component["master"].startswith("ICG"):
+            continue
+        loads = {region_of(inst, placed) for inst, pin in placed.nets.get(drivers.get(name), [])
+                 if inst != name and inst in placed.components}
+        if not loads:
+            astray.append(f"{name} clocks nothing")
+            continue
+        gates += 1
+        if len(loads) != 1 or region_of(name, placed) not in loads:
+            astray.append(f"{name} in {region_of(name, placed)} clocks {'/'.join(sorted(str(r) for r in loads))}")
+    check.report(gates and not astray,
+                 f"regions: each of {gates} clock gates stands in the region of the registers it clocks "
+                 f"({len(astray)} do not{', such as ' + astray[0] if astray else ''})")
     boxes = defaultdict(list)
     for name, component in placed.components.items():
         family = region_of(name, placed)

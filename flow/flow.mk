@@ -63,6 +63,10 @@ check-floorplan: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 # The same check must fail on a layout that breaks the targets, and on this
 # floorplan drawn on the earlier 3.885:1 die
 OLD_DIE ?= build/pd/old_die.def
+# and on the placed layout with one SRAM clock gate of the main copy moved
+# into the band's group
+MOVED_GATE = u_main.u_tag_lookup.u_ways01.u_gate.u_cell
+GATE_ASTRAY ?= build/pd/gate_astray.def
 
 check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	@if $(FLOW_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; then \
@@ -77,6 +81,13 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	  echo "check-floorplan-bad: the check failed on the 415.368 x 106.92 um die, as it must"; \
 	else \
 	  echo "check-floorplan-bad: the check did not fail on the 415.368 x 106.92 um die"; exit 1; \
+	fi
+	@sed -e '/^GROUPS/,/^END GROUPS/{s/ $(MOVED_GATE)//;s/^\( *- band \)/\1$(MOVED_GATE) /}' $(CHECKED_DEF) > $(GATE_ASTRAY)
+	@$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(GATE_ASTRAY) > $(GATE_ASTRAY:.def=.log); \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  regions: each of .* clock gates stands in the region of the registers it clocks (1 do not" $(GATE_ASTRAY:.def=.log); then \
+	  echo "check-floorplan-bad: the check failed on a clock gate grouped with the band, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on a clock gate grouped with the band"; exit 1; \
 	fi
 
 # Placed layout picture, drawn by OpenROAD's viewer from the DEF
