@@ -16,14 +16,15 @@ puts "routed: $figures"
 # Margins
 # Sign-off must keep 5 ps of hold and 10 ps of setup. The flow's extraction
 # and sign-off's differ, so the stage aims at those margins plus what the
-# flow reads better than sign-off, measured on the clean build of 77d5d09:
-# FF hold 4.1 ps here against 2.0 ps at sign-off on the same path (sign-off
-# clocks the capturing flop 2 ps later), and SS setup 22.0 ps here against
-# 31.7 ps. Where the flow reads worse, no credit is taken.
+# flow reads better than sign-off, measured on the full sign-off run of
+# e6ccbc3: FF hold 7.1 ps here against 2.5 ps at sign-off, on paths into the
+# checker's bank macros behind their clock gates (the clean build of 77d5d09,
+# before the gates, had 4.1 ps against 2.0 ps), and SS setup 11.7 ps here
+# against 28.7 ps. Where the flow reads worse, no credit is taken.
 set signoff_hold_margin 5.0
 set signoff_setup_margin 10.0
-set hold_flow_optimism 2.1
-set setup_flow_optimism -9.7
+set hold_flow_optimism 4.6
+set setup_flow_optimism -17.0
 set hold_margin [expr {$signoff_hold_margin + max(0.0, $hold_flow_optimism)}]
 set setup_margin [expr {$signoff_setup_margin + max(0.0, $setup_flow_optimism)}]
 puts [format "ECO margins: hold %.1f ps, setup %.1f ps" $hold_margin $setup_margin]
