@@ -824,6 +824,12 @@ from the mean clock arrival.
 The first trial build of release 1.2 had 613 inferred gates, beside the 40
 that the RTL places on the bank read registers and response FIFO entries.
 
+Each gate stands in the region of the registers it clocks: its copy, the
+bank channel of its bank's registers, or the band for the band's own. It
+sits beside them, so that the gated net is short and the gate's delay is
+the same wherever its registers are. The floorplan check fails a gate
+placed in any other region.
+
 Every gate takes its test enable from ``scan_en``, so scan shift clocks
 every flop. The SRAM gates are ICGx4, because each drives a macro clock pin
 of about 25 fF, where an ICGx1 takes about 130 ps at SS. The floorplan

@@ -1,22 +1,25 @@
 name,figure,value
-tegmine_tl1,bench_cycles,5973
-tegmine_tl1,bench_hit_bytes_per_cycle,32
+tegmine_tl1,bench_cycles,5970
+tegmine_tl1,bench_hit_bytes_per_cycle,31.968
 tegmine_tl1,bench_hit_latency_cycles,7
 tegmine_tl1,bench_mismatch_flag_cycles,2
-tegmine_tl1,bench_miss_lines_per_cycle,0.2824
-tegmine_tl1,cell_area_um2,9590.55
+tegmine_tl1,bench_miss_lines_per_cycle,0.2828
+tegmine_tl1,bench_scrub_bank_step_cycles,2048
+tegmine_tl1,bench_scrub_copy_step_cycles,2048
+tegmine_tl1,bench_scrub_tag_step_cycles,1028
+tegmine_tl1,cell_area_um2,9306.41
 tegmine_tl1,core_area_um2,42096.5
 tegmine_tl1,die_area_um2,44352.4
 tegmine_tl1,excepted_endpoints,4
 tegmine_tl1,exceptions,6
-tegmine_tl1,hold_slack_ns,0.00531
+tegmine_tl1,hold_slack_ns,0.007476
 tegmine_tl1,max_delays_ns,0.4
 tegmine_tl1,period_ns,1
-tegmine_tl1,power_mw,121.85
-tegmine_tl1,setup_slack_ns,0.051635
-tegmine_tl1,synth_cells,52920
-tegmine_tl1,timed_endpoints,54758
-tegmine_tl1,wire_length_um,789565
+tegmine_tl1,power_mw,90.3096
+tegmine_tl1,setup_slack_ns,0.043658
+tegmine_tl1,synth_cells,46012
+tegmine_tl1,timed_endpoints,56000
+tegmine_tl1,wire_length_um,773795
 tegmine_tl1_scrub_eco,bench_cycles,5970
 tegmine_tl1_scrub_eco,bench_hit_bytes_per_cycle,31.968
 tegmine_tl1_scrub_eco,bench_hit_latency_cycles,7
