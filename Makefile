@@ -79,7 +79,7 @@ release:
 # The record that release runs compare with must come from a run of its
 # own. This one renews the recorded figures on the layout already built,
 # with the checks that give them.
-RECORD_CHECKS = design,bench,size,placement,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+RECORD_CHECKS = design,bench,size,placement,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 
 record:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record

@@ -8,6 +8,7 @@ tegmine_tl1,bench_scrub_bank_step_cycles,2048
 tegmine_tl1,bench_scrub_copy_step_cycles,2048
 tegmine_tl1,bench_scrub_tag_step_cycles,1028
 tegmine_tl1,cell_area_um2,9306.41
+tegmine_tl1,cell_power_mw,27.6024
 tegmine_tl1,core_area_um2,42096.5
 tegmine_tl1,die_area_um2,44352.4
 tegmine_tl1,excepted_endpoints,4
