@@ -358,12 +358,14 @@ and 51.7% of cycles, tag file write enables in 9.1 to 9.3%, 15.5 and
 9.8 mW of savings for exact enables). Slack figures in the failing cases
 are readings of release 1.1's sign-off run and clock tree, not new runs.
 
-Of the covering runs, the bench on the RTL, the routed trials and one full
-sign-off run of release 1.2 (commit e6ccbc3, run record "Power recovery for
-release 1.2, first trials") have been made. That run passed the bench on
-both netlists (24 of 24), the equivalence and RTL checks and slack at SS;
-it failed on clock slew and the cells' own power, and its hold at FF
-(+2.5 ps, into the checker's data macros) is under the 5 ps margin.
+Of the covering runs, the bench on the RTL, the routed trials, a full
+sign-off run of the seventh layout (commit e6ccbc3) and the release runs
+of release 1.2 (run record "Power recovery for release 1.2") have been
+made. The seventh layout failed on clock slew and the cells' own power,
+with hold +2.5 ps at FF into the checker's data macros. Release 1.2's
+layout, with each clock gate beside its registers and the ECO's hold aim
+raised by the gap that run measured, passed every check: setup +43.7 ps
+at SS and hold +7.5 ps at FF in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +401,10 @@ it failed on clock slew and the cells' own power, and its hold at FF
        the assertion. All twelve stopped. Sign-off slack at SS
        on each SRAM gate's enable with the 10 ps margin, where a first
        routed trial read +22.3 ps of setup slack at SS over all paths, the
-       gate enables among them. The bench on both netlists, not yet run.
+       gate enables among them. In release 1.2's release run: the bench
+       on both netlists (24 of 24), equivalence of both netlists with the
+       RTL, clock gates included, and slack in both modes at SS, TT and FF
+       (setup +43.7 ps at SS), the SRAM gates' enables among the paths.
    * - P2
      - The plan kept the SRAM clock pins 50 ps ahead of the flops, but the
        tree as built clocks the bank macros at their bank's mean and only
@@ -418,4 +423,9 @@ it failed on clock slew and the cells' own power, and its hold at FF
        put the bank macros 0 to 18 ps ahead of their bank's mean and the tag
        files 52 to 75 ps ahead, at SS. The full run of e6ccbc3 passed setup
        at SS; at FF the checker's data macros came 29 to 32 ps after their
-       bank's mean and hold into them had only 2.5 ps, an open item.
+       bank's mean and hold into them had only 2.5 ps. In release 1.2's
+       release run the bank macros' clock pins stand from 13.1 ps ahead of
+       to 18.6 ps after their bank's mean at SS, and the tag files' 40.7 to
+       54.5 ps ahead of their copy's (own clock check), and slack passed
+       in both modes at every corner with +7.5 ps of hold at FF, none of the
+       worst hold paths ending at a macro.

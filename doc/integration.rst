@@ -7,35 +7,40 @@ These notes are for whoever places it, routes to it and times it. What the
 block does at its ports is in the interface document, and how it is built
 is in the specification.
 
-Release 1.1 is commit ea30a92 (tag ``v1.1``), built in a clean clone of
-b785435, which holds the same RTL, patches, constraints, flow and sign-off
-configurations. It is release 1.0 (commit c0ae4c0) with the forced scrub
-added as an ECO on release 1.0's routed layout. Both configurations ended
-in SIGNOFF PASS with the release bars, and every own check passed on both
-layouts. Every figure below comes from release 1.1's build unless it says
-otherwise.
+Release 1.2 is built in a clean clone of daa9587 (``make release``, tag
+``v1.2`` on the commit that records the run), a new build from RTL on
+release 1.1's outline, macro places and pins, with the SRAM clocks and the
+quiet registers behind clock gates. It ended in SIGNOFF PASS with the
+release bars, and every own check passed on its layout. Every figure below
+comes from release 1.2's build unless it says otherwise.
 
-Release 1.2, in work
---------------------
+Release 1.1 is commit ea30a92 (tag ``v1.1``): release 1.0 (commit
+c0ae4c0) with the forced scrub added as an ECO on release 1.0's routed
+layout. Both stay buildable from their commits.
 
-Release 1.2 is not handed over yet. It is a new build on release 1.1's
-outline, macro places and pins, with the SRAM clocks and the quiet
-registers behind clock gates, and nothing changes at the ports: the same
-pins, layers, budgets and behaviour. The power on the sustained hit
-workload falls from 121.99 mW to about 91 mW (90.79 mW on a trial layout,
-an estimate since the SRAM models charge power per clock edge), so the
-IR-drop figures below become pessimistic. Its timing models, views and
-abstract will replace release 1.1's as a set once its release run passes.
-
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The block's outline, pins and abstract are release 1.0's: the release 1.1
-LEF and pin order file are equal to release 1.0's, byte for byte, and the
-ports, their layers and their budgets are unchanged. What changed is the
-timing of ``req_ready``, ``resp_valid`` and the response stream, and only
-when a scrub read is forced, as the interface document describes under
-Requests that wait for the scrubber.
+Nothing changes at the ports: the same pins, layers, budgets and behaviour.
+The release 1.2 LEF and pin order file are equal to release 1.1's (and so
+to release 1.0's), byte for byte. The forced scrub behaves as in release
+1.1, since its RTL is folded into the build.
+
+What changes is inside: each bank macro's clock and each tag file's write
+clock pass a clock gate, and 687 register clock gates stop the clock of
+7,614 flops that do not load. The power on the sustained hit workload falls
+from 121.99 mW to 90.31 mW, of which the macros are 62.71 mW, an estimate
+that rests on the SRAM models' energy per clock edge. The netlist, SPEF,
+timing models, GDS and scan chains are new, so they replace release 1.1's
+views as a set: the clock latency, the reference pin of the constraints
+and the chain lengths below differ from release 1.1's.
+
+Changes from release 1.0 to 1.1
+-------------------------------
+
+The timing of ``req_ready``, ``resp_valid`` and the response stream
+changed in release 1.1, and only when a scrub read is forced, as the
+interface document describes under Requests that wait for the scrubber.
 
 * A forced tag read holds the request at the head of the request window
   for one cycle. This happens at most once per 1,024 cycles.
@@ -48,8 +53,7 @@ Requests that wait for the scrubber.
 
 At full load the request stream loses at most one cycle in 1,024 on
 average. Data, order, error reports and every other port behave as in
-release 1.0. The netlist, SPEF, timing models, GDS and scan chains are the
-ECO's, so they replace release 1.0's views as a set.
+release 1.0.
 
 Views
 -----
@@ -110,10 +114,10 @@ Power
 
 ``VDD`` and ``VSS`` are the block's M8 and M9 straps, 20 pin shapes each on
 M9. The parent feeds them at those M9 shapes, from its bumps or its own
-top-metal grid. Static IR drop inside the block was 2.81% on ``VDD`` and
-2.52% on ``VSS`` with ideal supplies at the M9 pins, against the 3% limit,
-at the workload's power of 121.99 mW with the SRAM powers of the
-specification (estimate). The drop in the parent's own grid, from its bumps
+top-metal grid. Static IR drop inside the block was 1.75% on ``VDD`` and
+1.56% on ``VSS`` with ideal supplies at the M9 pins, against the 3% limit,
+at the workload's power of 90.31 mW with the SRAM powers of the
+specification (estimate; release 1.1: 2.81% and 2.52% at 121.99 mW). The drop in the parent's own grid, from its bumps
 to the block's M9 pins, comes on top of that.
 
 Clock
@@ -125,22 +129,23 @@ on the routed layout, is as follows.
 =========================== =========== ===========
 Figure                      SS          FF
 =========================== =========== ===========
-mean arrival at the flops   237.3 ps    140.6 ps
-latest flop                 306.5 ps    187.2 ps
-latest SRAM clock pin       291.5 ps    183.6 ps
-skew at the flops           56.4 ps     41.9 ps
+mean arrival at the flops   247.9 ps    148.7 ps
+latest flop                 313.7 ps    196.4 ps
+latest SRAM clock pin       301.9 ps    184.0 ps
+skew at the flops           71.4 ps     51.1 ps
 =========================== =========== ===========
 
-These are the clock check's figures (``make check-clock``) on the ECO's
-routed database, with the flow's extraction. The latest flop is one of the
-ECO's new flops, which joins the clock net of a start flop of its module and
-stands further from that net's buffer, so insertion to the flops is 9 ps
-later than release 1.0's 297.3 ps and 6.5 ps over the specification's
-budget of 300 ps (the limit is 350 ps), and skew is 7.5 ps wider.
+These are the clock check's figures (``make check-clock``) on the routed
+layout, with the flow's extraction. 7,614 of the 12,741 flops and all 16
+SRAM clock pins (with the tag files' write clocks) sit behind a clock gate.
+The latest flop is a register of the checker's bank 1, behind one of the
+RTL's bank gates. Insertion to the flops is 13.7 ps over the
+specification's budget of 300 ps (release 1.1: 6.5 ps over), and to the
+SRAM clock pins 1.9 ps over; the limit is 350 ps.
 
 The timing models carry these latencies in their arcs, because they were
 written with the tree propagated. The parent's tree should treat ``clk`` as
-a leaf with about 237 ps of insertion at SS (141 ps at FF), so that the block's port
+a leaf with about 248 ps of insertion at SS (149 ps at FF), so that the block's port
 registers see the clock at the same time as their partners outside.
 
 Timing
@@ -181,22 +186,22 @@ the register clock pin nearest the mean at every corner loaded. The
 generator runs that pick once, on the extracted final layout with SS and FF
 both loaded, and writes the pin by name. The header of each file names the
 pin and gives its arrival at both corners beside the registers' mean. In
-release 1.1 it is ``u_main.u_miss_tracker.lines[9][11]$_DFFE_PP_/CLK`` in
-both modes (release 1.0's was ``u_main.u_miss_tracker.lines[2][27]$_DFFE_PP_/CLK``).
+release 1.2 it is ``u_checker.u_tag_lookup.lru[28][1]$_DFFE_PP_/CLK`` in
+both modes (release 1.1's was ``u_main.u_miss_tracker.lines[9][11]$_DFFE_PP_/CLK``).
 
 ====== ============= ============ =====================
 Corner Early arrival Late arrival Mean of the registers
 ====== ============= ============ =====================
-SS     219.2 ps      255.3 ps     237.3 ps
-FF     130.6 ps      150.6 ps     140.6 ps
+SS     227.6 ps      268.3 ps     247.8 ps
+FF     136.9 ps      160.1 ps     148.6 ps
 ====== ============= ============ =====================
 
-Midway between early and late, the pin stands within 0.1 ps of the mean
+Midway between early and late, the pin stands within 0.2 ps of the mean
 at both corners.
 
 In the scan shift constraints, the constant on ``scan_en`` is held on the
 SE pins of the 12,741 scan flops rather than on the port, and the pins of
-the 40 clock gates stay free. The kit's clock gate has conditional clock
+the 703 clock gates stay free. The kit's clock gate has conditional clock
 arcs whose condition is true once SE is held at 1, and OpenSTA then turns
 off the gate's unconditional arc, so that no rising edge passes any gate.
 With the constant on the port, ``check_setup`` found 3,321 unconstrained
@@ -215,8 +220,8 @@ these worst slacks at SS.
 ========== ========= ========
 Mode       Setup     Hold
 ========== ========= ========
-functional 24.0 ps   24.4 ps
-scan shift 99.4 ps   24.4 ps
+functional 39.6 ps   22.7 ps
+scan shift 89.0 ps   22.7 ps
 ========== ========= ========
 
 In shift mode the bound on ``rst_n`` is the worst setup path.
@@ -252,7 +257,7 @@ The models therefore carry the 5% derate and nothing else. They hold no
 clock uncertainty, so the parent applies its own. The parent must not
 derate the block's cell a second time, and can set a cell derate of 1.0 on
 its instance to avoid that. No port arc of the models passes through an
-SRAM, but the minimum period (976.4 ps at SS) also covers the paths into
+SRAM, but the minimum period (922.2 ps at SS) also covers the paths into
 and out of the SRAMs, whose timing rests on the SRAMs' typical-only
 Liberty views. Those paths are estimates, derated by 10% as the
 constraints do.
@@ -269,7 +274,7 @@ functional constraints. Each arc is read at a 40 ps clock slew and at its
 tables' own load and data slew points, and the check fails beyond 2 ps or
 1%, whichever is larger. The setup and hold figures leave out the clock
 uncertainty on both sides. Of the 24 arcs of each model, the worst
-differed by 0.59 ps at SS and 0.38 ps at FF. The models as the writer
+differed by 0.42 ps at SS and 0.26 ps at FF. The models as the writer
 leaves them missed every clock-to-output arc in release 1.0, by up to
 28.1 ps at SS.
 
@@ -284,25 +289,27 @@ inverted. The lengths come from the scan stage's record of the build.
 ===== ========= ======== =========
 Chain Region    Flops    Output
 ===== ========= ======== =========
-0-1   checker   817      inverted
-2     checker   830      same
-3     checker   816      same
-4-5   checker   817      inverted
-6     checker   816      same
+0-1   checker   819      inverted
+2     checker   818      same
+3     checker   819      inverted
+4     checker   818      same
+5     checker   819      inverted
+6     checker   818      same
 7     band      641      inverted
 8     band      640      same
-9-11  main      817      inverted
-12    main      820      same
-13    main      826      same
-14    main      817      inverted
-15    main      816      same
+9-10  main      819      inverted
+11    main      818      same
+12    main      819      inverted
+13    main      818      same
+14    main      819      inverted
+15    main      818      same
 ===== ========= ======== =========
 
-Release 1.1's ECO stitched its 26 new flops into chains 2, 12 and 13, next
-to the nearest flop of their copy, which changed those chains' lengths and
-the polarity of chain 2. The ECO stage traces the chains again and writes
-their record. The scan shift simulation of the routed netlist (``make
-scan-shift``) shifted all 16 chains with no mismatch in SCAN_RESULT.
+The scan stage stitches the chains by location on every build, so release
+1.2's lengths and polarities differ from release 1.1's. The scan shift
+simulation of the routed netlist (``make scan-shift``) shifted all 16
+chains with no mismatch in SCAN_RESULT, and every clock gate passes the
+clock while ``scan_en`` is high.
 
 In functional mode ``scan_out`` is the last flop of each chain and carries
 no meaning.

@@ -1186,8 +1186,8 @@ The macros draw about 73% of the current, all of it in the south columns,
 so the joins from their M4 pins to M5 carry most of the block's current.
 Sign-off measures the drop with the activity of the sustained hit workload.
 In release 1.1 its drop check read 2.81% on VDD and 2.52% on VSS at
-121.99 mW, an estimate because the SRAM models are typical-only. The lower
-power of release 1.2 should lower the drop.
+121.99 mW, an estimate because the SRAM models are typical-only. Release
+1.2's release run read 1.75% on VDD and 1.56% on VSS at 90.31 mW.
 
 Size
 ----
@@ -1257,8 +1257,12 @@ README's table and the run record "The forced scrub as an ECO, and release
 
 Release 1.2 keeps every target above and adds two power aims, at most
 97.5 mW in all and 28.3 mW for the cells alone on the sustained hit
-workload (see Power under Floorplan). Release 1.2 has no full sign-off run
-yet.
+workload (see Power under Floorplan). Release 1.2's release run read
+90.31 mW in all and 27.602 mW for the cells, setup +43.7 ps at SS and hold
++7.5 ps at FF, 313.7 ps of insertion to the flops and 301.9 ps to the SRAM
+clock pins at SS, 71.4 ps of skew at SS and 51.1 ps at FF, 4.00% hold
+buffers and 9.86% SLVT cells, on the same die. The README's table and the
+run record "Power recovery for release 1.2" give the rest.
 
 Verification
 ------------

@@ -1,12 +1,12 @@
-Power recovery for release 1.2, first trials
-============================================
+Power recovery for release 1.2
+==============================
 
 Release 1.1 draws 121.99 mW on the sustained hit workload, and release 1.2
 must bring that under 97.5 mW, with the cells' own power (power less the
 macros') under 28.3 mW, and every other target held. This record starts
 with where release 1.1's power goes, then covers the first trial layouts of
-the new build with SRAM and register clock gates. No full sign-off run of
-release 1.2 has been made yet.
+the new build with SRAM and register clock gates, the eleventh layout, whose
+clock gates stand beside their registers, and its record and release runs.
 
 All power figures come from the sign-off command's power check at TT on the
 workload run (5,970 cycles at 1 ns) and are tabled by
@@ -136,6 +136,7 @@ Trial                                         Skew      Insertion  Slew TT   Not
 8 as 7, a buffer ahead of 58 early gates      84.3      345.3      58.2      32 over 55
 9 as 7, pins of release 1.1                   85.6      328.2      61.2      56 over 55
 10 as 9, ICGx5 over 12 um of wire             90.3      327.8      58.9      32 over 55
+11 as 9, gates in their registers' region     71.4      313.7      43.5      sign-off's
 ============================================  ========  =========  ========  ===========
 
 The second trial moved 661 of 687 gates to the net above their leaf, which
@@ -215,9 +216,10 @@ those gates' flops came earlier, down to 214.7 ps, and skew rose to
 the small gates, and the next step is to balance each gate's group against
 the free flops from extracted arrivals rather than the placement estimate.
 
-Pictures: ``09_placement.png`` shows the seventh layout by region (main
-blue, checker green, band yellow, macros grey) with its 703 clock gates in
-red, and ``09_final.png`` the routed layout.
+Pictures of the first layouts: up to commit 3cf5405 ``09_placement.png``
+showed the seventh layout by region with its 703 clock gates in red, in a
+column on each side of the band, and ``09_final.png`` its routed layout.
+Both now show the eleventh layout (below).
 
 Full sign-off run of the seventh layout
 ---------------------------------------
@@ -282,7 +284,7 @@ pad those inputs for hold.
 After the run, one DRC seed alone on the same GDS (``--only drc --seed
 31``, 35 minutes) passed, with the 14 rules that stock blocks also break
 left unjudged; with the run's own sample that covers 156 of the die's 473
-windows (``scripts/drc_windows.py``). The issue's four seeds were not
+windows (``scripts/drc_windows.py``). The four seeds that a release needs were not
 reached.
 
 The project's own checks in the same call: the floorplan check passed,
@@ -293,14 +295,200 @@ of the RTL and the routed netlist passed, and the views passed their
 checks, each bad case failing as it must. The LEF of that layout was not
 release 1.1's: its pins were placed anew, which the ninth layout mends.
 
+Clock gates in their registers' region
+---------------------------------------
+
+Every trial up to the tenth had the same fault, found on the ninth layout
+by tabling each register gate's distance from its flops (a script on the
+routed layout at SS, not kept): 645 of the 647 gates that drive flops stood
+50 to 75 um from the middle of their flops, and those were the late ones
+and the ones with the slow pins::
+
+    gate             cell   flops  clock pin  flops       slew   distance
+    clockgate$_588   ICGx3  8      216.7      275.7-276.0 84.3   65.7 um
+    clockgate$_237   ICGx3  5      260.2      305.2-305.3 54.6   52.9 um
+    clockgate$_5     ICGx3  5      192.6      219.7       19.9    0.1 um
+
+The floorplan stage groups cells by the unit in their name and sends a cell
+of no unit to the lockstep band. Synthesis names its clock gates
+``clockgate$_N``, so all 613 inferred gates joined the band's group. The
+clock tree stage moved each gate to the middle of its flops, and
+legalisation put it back at the band's nearest edge (x = 203.5 um for the
+main copy), up to 190 um from its flops. The whole gated net then ran from
+the band, and a gate's delay grew with its flops' distance from the band,
+which no choice of gate size could balance. It also broke the plan's rule
+that each gate stands in one copy's region.
+
+Since commit e269134 these gates join the group of the cells they clock, by
+connection, as synthesis's unnamed cells always did. The floorplan check
+now fails a clock gate outside the region of the registers it clocks (it
+found 645 on the ninth layout, and its bad case moves one SRAM gate into
+the band's group). On the eleventh layout every gate stands within 2.3 um
+of its flops' middle. The project's clock check on the routed layout:
+
+=============================  ==========  ==========  =============
+Figure (ps)                    9th, SS     11th, SS    11th, FF
+=============================  ==========  ==========  =============
+skew at the flops (limit 80)   85.6        71.4        51.1
+insertion to flops             328.2       313.7       196.4
+insertion to SRAM clock pins   287.5       301.9       184.0
+gated flops, mean arrival      247.5       246.3
+free flops, mean arrival       249.1       250.3
+free flops, skew               31.1        43.0        26.9
+worst slew at a gated flop     84.3        40.9
+=============================  ==========  ==========  =============
+
+The earliest flop is now the checker intake's window identifier (220.1 ps)
+and the latest a checker bank 1 word register (291.5 ps), behind one of
+the RTL's response and bank gates. Insertion to the flops (313.7 ps) and
+to the SRAM clock pins (301.9 ps) is inside the 350 ps limit and over the
+specification's 300 ps budget, as release 1.1's 306.5 ps was.
+
+The same commit's neighbour (f259a6d) raises the ECO's hold aim by the gap
+that the full run of e6ccbc3 measured between the flow and sign-off at FF
+(4.6 ps, was 2.1 ps from release 1.0). The flow then read, at its last
+stage, setup +39.6 ps at SS and hold +9.4 ps at FF, with 0 router
+violations and 9,306.4 um2 of cells (9,511.0 on the seventh layout).
+
+``make record`` on that layout (``--record`` with the checks that give the
+recorded figures) wrote release 1.2's figures into ``runs/signoff.csv``::
+
+    PASS  power        3 of 3 items passed, 1357 s
+    PASS  slack        ...
+            hold/func/FF: 0.007476 ns, u_checker.u_response.g_entry[1].g_word[2].word[62]$_DFF_P_/QN to u_checker.u_response.g_entry[0].g_word[1].word[28]$_DFF_P_/SI
+            slew/func/TT: 43.49 ps (at most 60), u_checker.u_response.g_entry[1].g_word[2].word[58]$_DFF_P_/CLK; 0 of 12741 pins over
+            port_skew/func/SS/clk: 0.042543 ns (at most 0.05), u_checker.g_bank[1].u_bank.g_word[0].word[3]$_DFF_P_/CLK at 0.2912, mean 0.2487
+    figures: ... power_mw=90.31 period_ns=1 setup_slack_ns=0.043658 hold_slack_ns=0.007476 ...
+
+Its clocks and record checks failed only on the pending rows for the clock
+slew and the record, which had nothing left to hold, and the rows were
+removed (commit daa9587). Power by group on the workload, from that run:
+
+==================  ========  =========  =========  ==========  ======
+Group (mW)          1.1       trial 1    trial 4    11th        goal
+==================  ========  =========  =========  ==========  ======
+macros              88.57     62.63      62.67      62.71
+sequential          16.65     11.36      11.04      11.14
+combinational       11.42     12.24      11.85      11.28
+clock               5.35      5.68       5.23       5.19
+total               121.99    91.90      90.79      90.31       97.5
+cells' own          33.42     29.27      28.11      27.60       28.3
+==================  ========  =========  =========  ==========  ======
+
+Against release 1.1 the total falls by 31.68 mW (26.0%) and the cells' own
+power by 5.82 mW (17.4%). Internal power is 43.56 mW, switching 13.35 mW
+and leakage 2.20 mW. By unit (Liberty only, without the added macro
+estimates; main copy, the checker within 0.1 mW on every row but the
+response, 0.07 mW more):
+
+===============  ======  ======  =====  ===================  ==========
+Unit (main)      1.1 mW  1.2 mW  Flops  Quiet flops (< 2%)   Quiet, mW
+===============  ======  ======  =====  ===================  ==========
+bank 0           9.23    5.24    290    0                    -
+bank 1           9.27    5.20    290    0                    -
+tag lookup       12.19   7.15    852    490                  0.520
+order queue      1.39    0.33    1,131  1,107                0.283
+miss tracker     1.36    0.54    1,074  1,042                0.496
+intake           0.89    0.29    674    482                  0.164
+response         0.83    0.82    1,102  807                  0.202
+fill             0.53    0.56    265    2                    0.003
+scrubber         0.07    0.06    52     41                   0.044
+===============  ======  ======  =====  ===================  ==========
+
+The lockstep band draws 2.32 mW in its 1,252 ungated flops. In all 8,102 of
+the 12,741 flops change in under 2% of the cycles and draw 3.63 mW (8.47 mW
+in release 1.1). The bank macros' clock pins make 1.05 and 1.03
+transitions a cycle, their chip enables' duty (52.5% and 51.7%), and the
+tag files' write clocks 0.18 to 0.19. The figures come from
+``make power-tables`` on the record run.
+
+Pictures: ``09_placement.png`` shows the eleventh layout by region (main
+blue, checker green, band yellow, macros grey) with its 703 clock gates in
+red, each inside its copy, and ``09_final.png`` the routed layout.
+
+Release runs
+------------
+
+The first ``make release``, in a clean clone of daa9587 beside a
+checkout, rebuilt the eleventh layout (its DEF equal to the working
+build's, byte for byte) and ended::
+
+    FAIL  record       22 of 23 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): cell_power_mw
+    SIGNOFF FAIL tegmine_tl1 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make record`` had left out the goals check, which gives the cells' own
+power, so the record lacked that figure. Every other check passed, and so
+did every own check. ``RECORD_CHECKS`` now holds the goals check, and a
+second ``make record`` on the same layout wrote the figure (commit
+4c42d33). The second ``make release``, in a clean clone of
+4c42d33, ended::
+
+    SIGNOFF PASS tegmine_tl1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both runs gave the same figures. From the release run:
+
+* power 90.31 mW (macros 62.71, an estimate; cells' own 27.602), the bench's
+  twelve runs with 31.968 bytes a cycle, latency 7, mismatch flagged in 2
+  cycles, 0.2828 lines a cycle at the 64-cycle L2, and the scrub steps
+  2,048, 2,048 and 1,028 cycles, all inside their goals;
+* setup +43.7 ps at SS and hold +7.5 ps at FF in both modes, over the
+  specification's 10 and 5 ps sign-off margins; clock slew 43.5 ps at TT,
+  port skew 42.5 ps at SS (limit 50);
+* static IR drop 1.75% on VDD and 1.56% on VSS (release 1.1: 2.81% and
+  2.52%), an estimate on the SRAM models;
+* gate-level simulation 24 of 24, equivalence of both netlists with the RTL
+  (clock gates included, with ``scan_en`` at 0), coverage 100% of lines and
+  99.39% of branches, mutants 29 of 30 and 17 of 20 (control), LVS, and DRC
+  on the command's sample of 95 of the die's 473 windows;
+* own checks: floorplan (utilization 52.17%, copies 14.04 um apart, 703 of
+  703 clock gates in their registers' region), clock (skew 71.4 ps at SS
+  and 51.1 ps at FF), cell shares (hold buffers 4.00% of cell area, SLVT
+  9.86% of cells), scan shift on all 16 chains, four-state simulation of
+  the RTL and the routed netlist, and the views, whose LEF and pin order
+  file equal release 1.1's byte for byte; each bad case failed as it must.
+
+The mutants that survive are the three of earlier draws (a data macro's
+chip enable held at 1, bit 13 of the checker's corrected data count, a
+constant bit of the miss tracker's ENTRY_FILL compare) and
+``head_entry.bank == b[0]`` held at 1 in the order queue's term of the bank
+clock enable, which only opens a bank's gate more often and is invisible at
+the ports. Its test waits for the next functional release, since the bench
+is locked.
+
+The worst paths of the release run, timed again with its parasitics
+(``make worst-paths``)::
+
+    worst paths, func SS:
+    slack_ps,levels,data_ps,wire_pct,launch_clock_ps,capture_clock_ps,start,end
+    43.7,10,307.7,1.9,267.1,219.9,miss_ready,u_main.u_miss_tracker.request_count[4]$_DFF_P_
+    87.6,26,822.9,1.7,266.9,216.1,u_checker.u_tag_lookup.s3_op[21]$_DFF_P_,u_checker.u_tag_lookup.write_data[91]$_DFFE_PP_
+    worst paths, func FF:
+    7.5,2,53.1,0.3,137.1,170.3,u_checker.u_response.g_entry[1].g_word[2].word[62]$_DFF_P_,u_checker.u_response.g_entry[0].g_word[1].word[28]$_DFF_P_
+    7.7,0,34.1,0.2,142.1,157.7,u_main.u_tag_lookup.lru[63][1]$_DFFE_PP_,u_main.u_tag_lookup.write_data[97]$_DFFE_PP_
+
+At SS the worst path is now the miss port's ready input into the miss
+tracker's request count, a port budget path; the compare stage's path into
+the pending write data has 87.6 ps. At FF the worst hold paths are scan
+shifts between response FIFO words and from the pseudo-LRU rows into the
+pending write data, and no hold path into a bank macro is under 7.5 ps.
+
+DRC seeds
+---------
+
+The release run's DRC ran the deck on the command's sample of 95 of the
+die's 473 windows and passed, with the 14 rules that stock blocks also
+break left unjudged. Seeds drawn one at a time after the release run, on
+its GDS, are listed here with the windows that all runs cover together
+(``scripts/drc_windows.py``). A release needs four; fewer have run.
+
 Open
 ----
 
-The clock is the main open item: skew at the flops (82.3 ps on the
-seventh layout, 85.6 ps on the ninth, limit 80), the clock slew at the
-tag lookup's write data gates (61.97 ps by the sign-off command on the
-seventh, limit 60), and with them the cells' own power (28.387 mW, goal
-28.3). Hold at FF (+2.5 ps) is under the specification's 5 ps sign-off
-margin. The ninth layout, on release 1.1's pins, has had no full sign-off
-run, and the seventh has one DRC seed beside the command's sample, not
-four.
+Release 1.2 is signed off by the second release run. Left open: DRC
+beyond the command's sample and the seeds above; insertion delay over the
+specification's 300 ps budget (313.7 ps to the flops, 301.9 ps to the SRAM
+clock pins at SS, inside the 350 ps limit); the bank gate mutant that the
+locked bench cannot see, with the three survivors of earlier draws; and
+the weaknesses that the specification lists. The SRAM figures rest on
+typical-only models and are estimates.

@@ -38,3 +38,7 @@ gates_trial_8,runs/09_power_recovery.rst,power 86bff8d,routed,4.9,0.0,5.2,5,,,a 
 gates_trial_9,runs/09_power_recovery.rst,power 86bff8d,routed,12.1,0.0,8.3,6,,,pins from release 1.1's pin order file; LEF and pin order equal to 1.1's; skew 85.6 insertion 328.2 slew 61.2 (flow figures at global route)
 gates_trial_10,runs/09_power_recovery.rst,power 86bff8d,routed,,,,,,,small gates over 12 um as ICGx5; skew 90.3 insertion 327.8 slew 58.9; not kept
 signoff_e6ccbc3,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,28.7,0.0,2.5,,0,9511.0,clean clone of e6ccbc3; SIGNOFF FAIL 26 passed; failed clocks (slew 61.97 ps) goals (cell power 28.387 mW) record; 91.053 mW
+gates_trial_11,runs/09_power_recovery.rst,power 86bff8d,routed,39.6,0.0,9.4,3,0,9306.4,clock gates in their registers' region (commit e269134) and ECO hold aim 9.6 ps (f259a6d); own clock check skew 71.4 insertion 313.7 at SS; flow figures after the ECO; overflow at global route
+record_f259a6d,runs/09_power_recovery.rst,power 86bff8d,record run,43.7,0.0,7.5,,,9306.4,make record on the eleventh layout; 90.31 mW; clock slew 43.5 ps at TT; the goals check was left out so cell_power_mw was not recorded
+release_daa9587,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of daa9587; SIGNOFF FAIL 28 passed; failed record (cell_power_mw not recorded); every own check passed; 90.31 mW cells 27.602 mW
+release_4c42d33,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of 4c42d33; SIGNOFF PASS 29 passed; every own check passed; figures equal to the first release run's; 90.31 mW cells 27.602 mW
