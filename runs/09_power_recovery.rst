@@ -480,13 +480,25 @@ The release run's DRC ran the deck on the command's sample of 95 of the
 die's 473 windows and passed, with the 14 rules that stock blocks also
 break left unjudged. Seeds drawn one at a time after the release run, on
 its GDS, are listed here with the windows that all runs cover together
-(``scripts/drc_windows.py``). A release needs four; fewer have run.
+(``scripts/drc_windows.py``). A release needs four; one has run::
+
+    signoff run -j 4 signoff/tegmine_tl1.toml --only drc --seed 1 --out build/signoff/drc_seed1
+    PASS  drc          3 of 3 items passed, 1771 s
+            note: the deck ran on 95 of the die's 473 windows; --seed draws others
+            note: 58887 markers lie in 14 rules that stock blocks break too, and are not judged
+
+    build/signoff/tegmine_tl1: 95 windows, 95 not seen before
+    build/signoff/drc_seed1: 95 windows, 64 not seen before
+    windows covered: 159
+
+Seed 1 passed alone in 30 minutes, and with the release run's sample it
+covers 159 of the 473 windows. Three more seeds were not run.
 
 Open
 ----
 
 Release 1.2 is signed off by the second release run. Left open: DRC
-beyond the command's sample and the seeds above; insertion delay over the
+seeds beyond seed 1 (159 of 473 windows covered); insertion delay over the
 specification's 300 ps budget (313.7 ps to the flops, 301.9 ps to the SRAM
 clock pins at SS, inside the 350 ps limit); the bank gate mutant that the
 locked bench cannot see, with the three survivors of earlier draws; and

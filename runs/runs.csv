@@ -42,3 +42,4 @@ gates_trial_11,runs/09_power_recovery.rst,power 86bff8d,routed,39.6,0.0,9.4,3,0,
 record_f259a6d,runs/09_power_recovery.rst,power 86bff8d,record run,43.7,0.0,7.5,,,9306.4,make record on the eleventh layout; 90.31 mW; clock slew 43.5 ps at TT; the goals check was left out so cell_power_mw was not recorded
 release_daa9587,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of daa9587; SIGNOFF FAIL 28 passed; failed record (cell_power_mw not recorded); every own check passed; 90.31 mW cells 27.602 mW
 release_4c42d33,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of 4c42d33; SIGNOFF PASS 29 passed; every own check passed; figures equal to the first release run's; 90.31 mW cells 27.602 mW
+drc_seed1_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 1,,,,,0,,signoff --only drc --seed 1 on the release GDS of 4c42d33; passed in 1771 s; 159 of 473 windows with the release run's sample
