@@ -480,25 +480,38 @@ The release run's DRC ran the deck on the command's sample of 95 of the
 die's 473 windows and passed, with the 14 rules that stock blocks also
 break left unjudged. Seeds drawn one at a time after the release run, on
 its GDS, are listed here with the windows that all runs cover together
-(``scripts/drc_windows.py``). A release needs four; one has run::
+(``scripts/drc_windows.py``). A release needs four. Seeds 1 to 4 ran one
+after another on the release GDS of 4c42d33 (the clean clone's build), with
+no other run on the machine::
 
-    signoff run -j 4 signoff/tegmine_tl1.toml --only drc --seed 1 --out build/signoff/drc_seed1
-    PASS  drc          3 of 3 items passed, 1771 s
-            note: the deck ran on 95 of the die's 473 windows; --seed draws others
-            note: 58887 markers lie in 14 rules that stock blocks break too, and are not judged
+    signoff run -j 4 signoff/tegmine_tl1.toml --only drc --seed N --out build/signoff/drc_seedN
+
+    seed 1  PASS  drc  3 of 3 items passed, 1771 s  (58887 markers in the 14 unjudged rules)
+    seed 2  PASS  drc  3 of 3 items passed, 1500 s  (57141)
+    seed 3  PASS  drc  3 of 3 items passed, 1576 s  (58668)
+    seed 4  PASS  drc  3 of 3 items passed, 1676 s  (57631)
+
+Each run noted "the deck ran on 95 of the die's 473 windows; --seed draws
+others". The windows that the runs cover together::
 
     build/signoff/tegmine_tl1: 95 windows, 95 not seen before
     build/signoff/drc_seed1: 95 windows, 64 not seen before
-    windows covered: 159
+    build/signoff/drc_seed2: 95 windows, 40 not seen before
+    build/signoff/drc_seed3: 95 windows, 27 not seen before
+    build/signoff/drc_seed4: 95 windows, 14 not seen before
+    windows covered: 240
 
-Seed 1 passed alone in 30 minutes, and with the release run's sample it
-covers 159 of the 473 windows. Three more seeds were not run.
+Every seed passed, and with the release run's sample the four seeds cover
+240 of the 473 windows. The draws overlap more with each seed (64 new
+windows with seed 1, 14 with seed 4), so each further seed adds less; the
+other 233 windows have not been checked by the deck.
 
 Open
 ----
 
-Release 1.2 is signed off by the second release run. Left open: DRC
-seeds beyond seed 1 (159 of 473 windows covered); insertion delay over the
+Release 1.2 is signed off by the second release run, and four DRC seeds
+on its GDS passed (240 of 473 windows covered). Left open: DRC on the
+233 windows that no draw reached; insertion delay over the
 specification's 300 ps budget (313.7 ps to the flops, 301.9 ps to the SRAM
 clock pins at SS, inside the 350 ps limit); the bank gate mutant that the
 locked bench cannot see, with the three survivors of earlier draws; and

@@ -43,3 +43,6 @@ record_f259a6d,runs/09_power_recovery.rst,power 86bff8d,record run,43.7,0.0,7.5,
 release_daa9587,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of daa9587; SIGNOFF FAIL 28 passed; failed record (cell_power_mw not recorded); every own check passed; 90.31 mW cells 27.602 mW
 release_4c42d33,runs/09_power_recovery.rst,power 86bff8d,whole sign-off,43.7,0.0,7.5,,0,9306.4,make release in a clean clone of 4c42d33; SIGNOFF PASS 29 passed; every own check passed; figures equal to the first release run's; 90.31 mW cells 27.602 mW
 drc_seed1_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 1,,,,,0,,signoff --only drc --seed 1 on the release GDS of 4c42d33; passed in 1771 s; 159 of 473 windows with the release run's sample
+drc_seed2_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 2,,,,,0,,signoff --only drc --seed 2 on the release GDS of 4c42d33; passed in 1500 s; 199 of 473 windows with the release run and seed 1
+drc_seed3_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 3,,,,,0,,signoff --only drc --seed 3 on the release GDS of 4c42d33; passed in 1576 s; 226 of 473 windows with the runs before it
+drc_seed4_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 4,,,,,0,,signoff --only drc --seed 4 on the release GDS of 4c42d33; passed in 1676 s; 240 of 473 windows with the release run and seeds 1 to 3
