@@ -480,7 +480,7 @@ The release run's DRC ran the deck on the command's sample of 95 of the
 die's 473 windows and passed, with the 14 rules that stock blocks also
 break left unjudged. Seeds drawn one at a time after the release run, on
 its GDS, are listed here with the windows that all runs cover together
-(``scripts/drc_windows.py``). A release needs four. Seeds 1 to 4 ran one
+(``scripts/drc_windows.py``). A release needs four. Seeds 1 to 8 ran one
 after another on the release GDS of 4c42d33 (the clean clone's build), with
 no other run on the machine::
 
@@ -490,6 +490,10 @@ no other run on the machine::
     seed 2  PASS  drc  3 of 3 items passed, 1500 s  (57141)
     seed 3  PASS  drc  3 of 3 items passed, 1576 s  (58668)
     seed 4  PASS  drc  3 of 3 items passed, 1676 s  (57631)
+    seed 5  PASS  drc  3 of 3 items passed, 1694 s  (61461)
+    seed 6  PASS  drc  3 of 3 items passed, 1774 s  (57443)
+    seed 7  PASS  drc  3 of 3 items passed, 1908 s  (57546)
+    seed 8  PASS  drc  3 of 3 items passed, 1717 s  (57039)
 
 Each run noted "the deck ran on 95 of the die's 473 windows; --seed draws
 others". The windows that the runs cover together::
@@ -499,19 +503,24 @@ others". The windows that the runs cover together::
     build/signoff/drc_seed2: 95 windows, 40 not seen before
     build/signoff/drc_seed3: 95 windows, 27 not seen before
     build/signoff/drc_seed4: 95 windows, 14 not seen before
-    windows covered: 240
+    build/signoff/drc_seed5: 95 windows, 10 not seen before
+    build/signoff/drc_seed6: 95 windows, 13 not seen before
+    build/signoff/drc_seed7: 95 windows, 13 not seen before
+    build/signoff/drc_seed8: 95 windows, 11 not seen before
+    windows covered: 287
 
-Every seed passed, and with the release run's sample the four seeds cover
-240 of the 473 windows. The draws overlap more with each seed (64 new
-windows with seed 1, 14 with seed 4), so each further seed adds less; the
-other 233 windows have not been checked by the deck.
+Every seed passed. With the release run's sample, the first four seeds
+cover 240 of the 473 windows and all eight cover 287. The draws overlap
+more with each seed (64 new windows with seed 1, 10 to 14 with seeds 4 to
+8), so each further seed adds little; the other 186 windows have not been
+checked by the deck.
 
 Open
 ----
 
-Release 1.2 is signed off by the second release run, and four DRC seeds
-on its GDS passed (240 of 473 windows covered). Left open: DRC on the
-233 windows that no draw reached; insertion delay over the
+Release 1.2 is signed off by the second release run, and eight DRC seeds
+on its GDS passed (287 of 473 windows covered). Left open: DRC on the
+186 windows that no draw reached; insertion delay over the
 specification's 300 ps budget (313.7 ps to the flops, 301.9 ps to the SRAM
 clock pins at SS, inside the 350 ps limit); the bank gate mutant that the
 locked bench cannot see, with the three survivors of earlier draws; and

@@ -46,3 +46,7 @@ drc_seed1_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 1,,,,,0,,sig
 drc_seed2_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 2,,,,,0,,signoff --only drc --seed 2 on the release GDS of 4c42d33; passed in 1500 s; 199 of 473 windows with the release run and seed 1
 drc_seed3_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 3,,,,,0,,signoff --only drc --seed 3 on the release GDS of 4c42d33; passed in 1576 s; 226 of 473 windows with the runs before it
 drc_seed4_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 4,,,,,0,,signoff --only drc --seed 4 on the release GDS of 4c42d33; passed in 1676 s; 240 of 473 windows with the release run and seeds 1 to 3
+drc_seed5_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 5,,,,,0,,signoff --only drc --seed 5 on the release GDS of 4c42d33; passed in 1694 s; 250 of 473 windows with the release run and seeds 1 to 4
+drc_seed6_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 6,,,,,0,,signoff --only drc --seed 6 on the release GDS of 4c42d33; passed in 1774 s; 263 of 473 windows with the release run and seeds 1 to 5
+drc_seed7_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 7,,,,,0,,signoff --only drc --seed 7 on the release GDS of 4c42d33; passed in 1908 s; 276 of 473 windows with the release run and seeds 1 to 6
+drc_seed8_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 8,,,,,0,,signoff --only drc --seed 8 on the release GDS of 4c42d33; passed in 1717 s; 287 of 473 windows with the release run and seeds 1 to 7
