@@ -20,6 +20,21 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc design.json $(DESIGN_FILE
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
+# Synthesis of the patched RTL of an ECO, by the same script. Its sources
+# are the copies that the ECO's make include patches under build/.
+ECO_DESIGN ?= eco/design.json
+ECO_SYNTH_DIR ?= build/eco/synth
+ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/tegmine_tl1.v
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(ECO_DESIGN) $(ECO_SOURCES)
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@echo "synthesis of the ECO's RTL: $(ECO_SYNTH_DIR)/synth.log"
+	@gatesyn --no-guess --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl \
+	  $(ECO_SYNTH_DIR) constraints/func.sdc -- $(ECO_DESIGN_FILES) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
 # Equivalence with the RTL
 EQUIV_DIR ?= build/equiv
 EQUIV_SYNTH := $(EQUIV_DIR)/synth/proved
