@@ -1,7 +1,7 @@
 # First placement, scan chains by location and the scan enable tree
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 2_3_grid
+load_stage 2_4_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]

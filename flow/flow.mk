@@ -41,7 +41,8 @@ $(eval $(call flow_stage,1_floorplan,flow/1_floorplan.tcl $(FLOW_COMMON) $(FLOW_
 $(eval $(call flow_stage,2_1_macros,flow/2_1_macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,2_2_pins,flow/2_2_pins.tcl flow/pins.csv $(FLOW_COMMON) $(FLOW_DIR)/2_1_macros.odb))
 $(eval $(call flow_stage,2_3_grid,flow/2_3_grid.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_2_pins.odb))
-$(eval $(call flow_stage,3_scan,flow/3_scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_3_grid.odb))
+$(eval $(call flow_stage,2_4_spares,flow/2_4_spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_3_grid.odb))
+$(eval $(call flow_stage,3_scan,flow/3_scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_4_spares.odb))
 $(eval $(call flow_stage,4_place,flow/4_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_scan.odb))
 
 $(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb ;

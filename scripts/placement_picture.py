@@ -2,9 +2,9 @@
 """Placement picture of a layout, cells coloured by the region that holds them.
 
 Cells that the start layout lacks (an ECO's), or whose cell matches --mark
-(clock gates, say), are drawn on top in red, each at least three pixels
-wide so that single cells show. Written as a plain
-PNG, so it needs no imaging package.
+(clock gates, say) or whose instance matches --mark-instance (spares), are
+drawn on top in red, each at least three pixels wide so that single cells
+show. Written as a plain PNG, so it needs no imaging package.
 """
 
 import argparse
@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--start", help="DEF of the start layout; cells it lacks are drawn in red")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with the cells' sizes")
     parser.add_argument("--mark", help="regular expression of cell names to draw in red")
+    parser.add_argument("--mark-instance", help="regular expression of instance names to draw in red")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -102,6 +103,7 @@ def main():
     die, regions, cells = read_def(args.def_path)
     start = set(read_def(args.start)[2]) if args.start else set(cells)
     marked = re.compile(args.mark) if args.mark else None
+    marked_instance = re.compile(args.mark_instance) if args.mark_instance else None
     width = int(round((die[2] - die[0]) * args.scale))
     height = int(round((die[3] - die[1]) * args.scale))
     pixels = bytearray(BACKGROUND * (width * height))
@@ -123,7 +125,7 @@ def main():
         cell_width, cell_height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
-        if name not in start or (marked and marked.search(master)):
+        if name not in start or (marked and marked.search(master)) or (marked_instance and marked_instance.search(name)):
             new.append((x, y, cell_width, cell_height))
             continue
         kind = "macro" if cell_height > 1.0 else region_of(regions, x, y)
