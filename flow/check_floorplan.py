@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -31,6 +32,18 @@ M4_PITCH = 0.048
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
+REGISTERS = re.compile(r"^(SDFH|DFF)")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
+PHYSICAL_ONLY = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
+
+# Spare cells
+SPARE_NAME = re.compile(r"^spare_(?P<group>.+?)_(?:(?P<cluster>c\d\d)_(?P<kind>inv[01]|nand2_[01]|nor2_[01]|aoi22|oai22|xor2|buf[01]|tiehi|tielo)"
+                        r"|strip\d+_buf)$")
+SPARE_TYPES = ("INV", "NAND2", "NOR2", "AOI22", "OAI22", "XOR2", "BUF", "TIEHI", "TIELO")
+CLUSTER_MIX = {"INV": 2, "NAND2": 2, "NOR2": 2, "AOI22": 1, "OAI22": 1, "XOR2": 1, "BUF": 2, "TIEHI": 1, "TIELO": 1}
+STRONG_BUFFER = 4
+SPARE_REACH = 20.0
+SPARE_AIM = 15.0
 
 
 class Def:
@@ -133,7 +146,10 @@ def read_lefs(lef_dir):
             for pin_body in re.findall(r"PIN \S+(.*?)END \S+", body, re.S):
                 if "USE SIGNAL" in pin_body:
                     pin_x += [(float(a) + float(b)) / 2 for a, _, b, _ in re.findall(r"RECT (\S+) (\S+) (\S+) (\S+)", pin_body)]
-            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind, "pin_x": pin_x}
+            directions = {pin: direction for pin, direction in re.findall(r"PIN (\S+)\s+DIRECTION (\S+) ;", body)}
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)), "class": kind, "pin_x": pin_x,
+                             "inputs": {pin for pin, direction in directions.items() if direction == "INPUT"},
+                             "outputs": {pin for pin, direction in directions.items() if direction == "OUTPUT"}}
     return masters
 
 
@@ -513,6 +529,191 @@ def check_chains(check, placed):
                      f"chains: lengths {min(lengths)} to {max(lengths)}, longest within {int(100 * (CHAIN_SPREAD - 1))}% of the mean {mean:.0f}")
 
 
+def spare_type(master):
+    """Kind and drive strength of a spare's master (BUFx4f gives BUF, 4)."""
+    match = re.match(r"^(INV|NAND2|NOR2|AOI22|OAI22|XOR2|BUF|TIEHI|TIELO)x(\d+)", master)
+    return (match.group(1), int(match.group(2))) if match else ("other", 0)
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def area_of(components, masters):
+    return sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in components)
+
+
+def check_spares(check, placed, masters):
+    group_of = {member: group for group, body in placed.groups.items() for member in body["members"]}
+    spares = {name: component for name, component in placed.components.items() if name.startswith("spare_")}
+    clusters = defaultdict(list)
+    for name in sorted(spares):
+        match = SPARE_NAME.match(name)
+        if match and match.group("cluster"):
+            clusters[f"spare_{match.group('group')}_{match.group('cluster')}"].append(name)
+
+    # Spares by group and type
+    groups = sorted(set(placed.groups) | {group_of.get(name, "none") for name in spares})
+    counts = defaultdict(lambda: defaultdict(int))
+    for name, component in spares.items():
+        counts[group_of.get(name, "none")][spare_type(component["master"])[0]] += 1
+    columns = list(SPARE_TYPES) + (["other"] if any(counts[group]["other"] for group in groups) else [])
+    print(f"      {'group':14s}" + "".join(f"{column:>7s}" for column in columns) + f"{'total':>7s}{'clusters':>10s}")
+    for group in groups + ["total"]:
+        if group == "total":
+            row = {column: sum(counts[g][column] for g in groups) for column in columns}
+            held = len(clusters)
+        else:
+            row = counts[group]
+            held = sum(1 for names in clusters.values() if group_of.get(names[0]) == group)
+        print(f"      {group:14s}" + "".join(f"{row[column]:7d}" for column in columns) + f"{sum(row.values()):7d}{held:10d}")
+
+    # Share of the cells, and utilization with the spares
+    cells = [c for c in placed.components.values()
+             if masters[c["master"]]["class"].startswith("CORE") and not masters[c["master"]]["class"].startswith(PHYSICAL_ONLY)]
+    macros = [c for c in placed.components.values() if masters[c["master"]]["class"] == "BLOCK"]
+    cell_area = area_of(cells, masters)
+    spare_area = area_of(spares.values(), masters)
+    registers = [name for name, component in spares.items() if SEQUENTIAL.match(component["master"])]
+    loose = len(spares) - sum(len(names) for names in clusters.values())
+    check.report(bool(spares) and not registers,
+                 f"spares: {len(spares)} placed ({len(clusters)} clusters and {loose} cells outside them, {len(registers)} registers), "
+                 f"{100 * len(spares) / max(len(cells), 1):.2f}% of the {len(cells)} cells and {100 * spare_area / max(cell_area, 1e-9):.2f}% of their area")
+    core = placed.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (cell_area + area_of(macros, masters)) / core_area
+    limit = UTILIZATION + UTILIZATION_TOLERANCE
+    check.report(utilization <= limit,
+                 f"placed: utilization {100 * utilization:.2f}% with the spares, which add {100 * spare_area / core_area:.2f} points "
+                 f"(at most {100 * limit:.1f}% on the die fixed at RTL freeze)")
+
+    # Region and name
+    outside = []
+    for name, component in sorted(spares.items()):
+        match = SPARE_NAME.match(name)
+        group = group_of.get(name)
+        if not match or match.group("group") != group:
+            outside.append(f"{name} in group {group}")
+            continue
+        region = placed.groups[group]["region"]
+        box = box_of(component, masters) if component["status"] else None
+        if box is None or not any(box[0] >= r[0] - 1e-6 and box[2] <= r[2] + 1e-6 and box[1] >= r[1] - 1e-6 and box[3] <= r[3] + 1e-6
+                                  for r in placed.regions.get(region, [])):
+            outside.append(f"{name} {'unplaced' if box is None else f'at ({box[0]:.2f}, {box[1]:.2f})'}, outside region {region}")
+    check.report(bool(spares) and not outside,
+                 f"spares: each inside its group's region and named for that group ({len(outside)} are not{', such as ' + outside[0] if outside else ''})")
+
+    # Cluster mix
+    short = []
+    for cluster, names in sorted(clusters.items()):
+        have = defaultdict(int)
+        strong = 0
+        for name in names:
+            kind, drive = spare_type(spares[name]["master"])
+            have[kind] += 1
+            strong += kind == "BUF" and drive >= STRONG_BUFFER
+        missing = [f"{need - have[kind]} {kind}" for kind, need in CLUSTER_MIX.items() if have[kind] < need]
+        if not strong:
+            missing.append(f"a BUF of drive {STRONG_BUFFER}")
+        if missing:
+            short.append(f"{cluster} lacks {', '.join(missing)}")
+    mix = ", ".join(f"{need} {kind}" for kind, need in CLUSTER_MIX.items())
+    check.report(bool(clusters) and not short,
+                 f"spares: each of {len(clusters)} clusters holds {mix}, one BUF of drive {STRONG_BUFFER} or more "
+                 f"({len(short)} do not{', such as ' + short[0] if short else ''})")
+
+    # A cluster near every register
+    # Only clusters of the register's own copy or band count, because a
+    # spare may serve only the logic of the region it stands in.
+    centres = defaultdict(list)
+    for names in clusters.values():
+        points = [centre(box_of(spares[name], masters)) for name in names if spares[name]["status"]]
+        if points:
+            family = (group_of.get(names[0]) or "none").split("_")[0]
+            centres[family].append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    distances = []
+    for name, component in placed.components.items():
+        if REGISTERS.match(component["master"]) and component["status"]:
+            family = region_of(name, placed)
+            x, y = centre(box_of(component, masters))
+            distances.append((min((math.hypot(x - cx, y - cy) for cx, cy in centres.get(family, [])), default=math.inf), name, family))
+    worst = max(distances, default=(math.inf, "none", None))
+    beyond = defaultdict(int)
+    for distance, _, family in distances:
+        beyond[family] += distance > SPARE_REACH
+    check.report(bool(distances) and not sum(beyond.values()),
+                 f"spares: every register within {SPARE_REACH:.0f} um of a cluster of its own region ({sum(beyond.values())} of {len(distances)} are not: "
+                 f"{', '.join(f'{family} {beyond[family]}' for family in ('main', 'checker', 'band'))}), worst {worst[0]:.2f} um at {worst[1]}, "
+                 f"{sum(1 for d in distances if d[0] > SPARE_AIM)} beyond {SPARE_AIM:.0f} um")
+
+    # Fixed, and tied off while unused
+    unfixed = [f"{name} {component['status']}" for name, component in sorted(spares.items()) if component["status"] != "FIXED"]
+    check.report(bool(spares) and not unfixed,
+                 f"spares: every spare FIXED ({len(unfixed)} are not{', such as ' + unfixed[0] if unfixed else ''})")
+    nets_of = defaultdict(list)
+    for net, pins in placed.nets.items():
+        for inst, pin in pins:
+            if inst in spares:
+                nets_of[inst].append((unescape(pin), net))
+    ties = {}
+    for cluster, names in clusters.items():
+        for name in names:
+            if spare_type(spares[name]["master"])[0] == "TIELO":
+                ties.update({net: cluster for pin, net in nets_of[name] if pin in masters[spares[name]["master"]]["outputs"]})
+    group_ties = defaultdict(set)
+    for net, cluster in ties.items():
+        group_ties[group_of.get(clusters[cluster][0])].add(net)
+
+    def others(net, name):
+        return [(inst, pin) for inst, pin in placed.nets.get(net, []) if inst != name and (inst == "PIN" or inst in placed.components)]
+
+    # A spare is in use once one of its pins is on a net, other than a tie
+    # net, that reaches another cell or a port. Cells that a net names but
+    # the DEF lacks are skipped, so a net left behind by a removed cell does
+    # not count.
+    def in_use(net, name):
+        return net not in ties and bool(others(net, name))
+
+    used = {name for name in spares if any(in_use(net, name) for _, net in nets_of[name])}
+    untied = []
+    for name in sorted(set(spares) - used):
+        master = masters[spares[name]["master"]]
+        tie_cell = spare_type(spares[name]["master"])[0] == "TIELO"
+        match = SPARE_NAME.match(name)
+        cluster = f"spare_{match.group('group')}_{match.group('cluster')}" if match and match.group("cluster") else None
+        allowed = {net for net, owner in ties.items() if owner == cluster} if cluster else group_ties.get(group_of.get(name), set())
+        for pin in sorted(master["inputs"]):
+            nets = [net for other, net in nets_of[name] if other == pin] or [None]
+            if any(net not in allowed for net in nets):
+                untied.append(f"{name} {pin} on {nets[0] or 'no net'}, not a tie net of {cluster or group_of.get(name)}")
+        for pin, net in nets_of[name]:
+            if pin in master["outputs"] and others(net, name) and not (tie_cell and ties.get(net) == cluster):
+                untied.append(f"{name} {pin} drives {net}")
+    check.report(bool(spares) and not untied,
+                 f"spares: every unused input on its own cluster's TIELO, every unused output open "
+                 f"({len(untied)} pins are not{', such as ' + untied[0] if untied else ''})")
+
+    # Used spares serve their own copy or band
+    served = defaultdict(set)
+    for name in used:
+        master = masters[spares[name]["master"]]
+        for pin, net in nets_of[name]:
+            if in_use(net, name):
+                wanted = "inputs" if pin in master["outputs"] else "outputs"
+                served[name] |= {region_of(inst, placed) for inst, other_pin in others(net, name)
+                                 if inst != "PIN" and unescape(other_pin) in masters[placed.components[inst]["master"]][wanted]}
+    astray = []
+    by_family = defaultdict(int)
+    for name in sorted(used):
+        family = (group_of.get(name) or "none").split("_")[0]
+        by_family[family] += 1
+        if served[name] != {family}:
+            astray.append(f"{name} in {family} serves {'/'.join(sorted(str(f) for f in served[name])) or 'nothing'}")
+    check.report(bool(spares) and not astray,
+                 f"spares: {len(used)} used ({', '.join(f'{family} {by_family[family]}' for family in ('main', 'checker', 'band'))}), "
+                 f"each in the region of the copy it serves ({len(astray)} are not{', such as ' + astray[0] if astray else ''})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan, for the utilization")
@@ -531,6 +732,7 @@ def main():
     check_facing(check, placed, masters, macros, boxes)
     check_pins(check, placed)
     check_chains(check, placed)
+    check_spares(check, placed, masters)
     print(f"check_floorplan: {check.failures} failures")
     return 1 if check.failures else 0
 

@@ -68,6 +68,18 @@ OLD_DIE ?= build/pd/old_die.def
 # into the band's group
 MOVED_GATE = u_main.u_tag_lookup.u_ways01.u_gate.u_cell
 GATE_ASTRAY ?= build/pd/gate_astray.def
+# and on spare cells out of place: a main-copy spare moved into the band's
+# group, a cluster taken out, and a main-copy spare's output joined to the
+# first net, written on one line, that connects checker cells alone
+MOVED_SPARE = spare_main_c00_nand2_0
+SPARE_ASTRAY ?= build/pd/spare_astray.def
+# Cluster 19 of the main group stands near the north edge of the control
+# channel, at about (174.8, 94.9) um. Without it, 13 registers there stand
+# up to 21.4 um from the nearest main cluster.
+REMOVED_CLUSTER = spare_main_c19
+CLUSTER_GONE ?= build/pd/cluster_gone.def
+JOINED_SPARE = spare_main_c00_nand2_0
+SPARE_CROSSED ?= build/pd/spare_crossed.def
 
 check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	@if $(FLOW_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; then \
@@ -89,6 +101,30 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	  echo "check-floorplan-bad: the check failed on a clock gate grouped with the band, as it must"; \
 	else \
 	  echo "check-floorplan-bad: the check did not fail on a clock gate grouped with the band"; exit 1; \
+	fi
+	@mkdir -p $(dir $(SPARE_ASTRAY)) $(dir $(CLUSTER_GONE)) $(dir $(SPARE_CROSSED))
+	@sed -e '/^GROUPS/,/^END GROUPS/{s/ $(MOVED_SPARE)\>//;s/^\( *- band \)/\1$(MOVED_SPARE) /}' $(CHECKED_DEF) > $(SPARE_ASTRAY)
+	@$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(SPARE_ASTRAY) > $(SPARE_ASTRAY:.def=.log); \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  spares: each inside its group's region and named for that group (1 are not, such as $(MOVED_SPARE) in group band" $(SPARE_ASTRAY:.def=.log); then \
+	  echo "check-floorplan-bad: the check failed on a spare grouped with the band, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on a spare grouped with the band"; exit 1; \
+	fi
+	@sed -e '/^COMPONENTS/,/^END COMPONENTS/{/^ *- $(REMOVED_CLUSTER)_/d}' \
+	  -e '/^GROUPS/,/^END GROUPS/s/ $(REMOVED_CLUSTER)_[a-z0-9_]*//g' $(CHECKED_DEF) > $(CLUSTER_GONE)
+	@$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(CLUSTER_GONE) > $(CLUSTER_GONE:.def=.log); \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  spares: every register within 20 um of a cluster of its own region (.* are not: main [1-9]" $(CLUSTER_GONE:.def=.log); then \
+	  echo "check-floorplan-bad: the check failed on registers left without a spare cluster, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on registers left without a spare cluster"; exit 1; \
+	fi
+	@awk '/^NETS/ { nets = 1 } nets && !joined && /^ *- [^ ]+ (\( u_checker\.[^ ]* [^ ]+ \) )+\+ USE SIGNAL ;$$/ { sub(/^ *- [^ ]+ /, "&( $(JOINED_SPARE) Y ) "); joined = 1 } { print }' \
+	  $(CHECKED_DEF) > $(SPARE_CROSSED)
+	@$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(SPARE_CROSSED) > $(SPARE_CROSSED:.def=.log); \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  spares: 1 used (main 1, checker 0, band 0), .* (1 are not, such as $(JOINED_SPARE) in main serves checker)" $(SPARE_CROSSED:.def=.log); then \
+	  echo "check-floorplan-bad: the check failed on a main-copy spare driving a checker net, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not fail on a main-copy spare driving a checker net"; exit 1; \
 	fi
 
 # Placed layout picture, drawn by OpenROAD's viewer from the DEF
