@@ -339,49 +339,95 @@ proc remove_branch {cells} {
   }
 }
 
-set index 0
-set leaves {}
-foreach {sink pin} $sram_sinks {
-  set macro [$pin getInst]
+# Trunk buffers early enough for a sink, nearest first
+proc early_sources {sink pin} {
+  global trunk_drivers gate_lead
   set box [$sink getBBox]
-  set target [sram_target $macro]
   set lead [expr {$sink eq $pin ? 45.0 : 45.0 + $gate_lead}]
-  set source ""
+  set target [sram_target [$pin getInst]]
+  set sources {}
   foreach inst $trunk_drivers {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {[arrival [$inst getName]/Y] < $target - $lead && ($source eq "" || $distance < $nearest)} {
-      set source $inst
-      set nearest $distance
+    if {[arrival [$inst getName]/Y] < $target - $lead} {
+      lappend sources [list $inst $distance]
     }
   }
-  if {$source eq ""} {
+  if {![llength $sources]} {
     error "no trunk buffer early enough for [pin_name $pin]"
   }
+  return [lmap entry [lsort -integer -index 1 $sources] {lindex $entry 0}]
+}
+
+# The branch from one of the sources that brings the pin nearest its aim,
+# built and hung on the sink
+proc hang_branch {name sink pin sources} {
+  global leaf_cells
+  set box [$sink getBBox]
+  set target [sram_target [$pin getInst]]
   set best ""
-  foreach stages {1 2 3 4} {
-    foreach cell $leaf_cells {
-      set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
-      $sink connect [[[lindex $branch end] findITerm Y] getNet]
-      estimate_parasitics -placement
-      set miss [expr {abs([arrival [pin_name $pin]] - $target)}]
-      $sink disconnect
-      remove_branch $branch
-      if {$best eq "" || $miss < $best_miss} {
-        set best [list $stages $cell]
-        set best_miss $miss
+  foreach source $sources {
+    foreach stages {1 2 3 4} {
+      foreach cell $leaf_cells {
+        set branch [build_branch $name $source $box $stages $cell]
+        $sink connect [[[lindex $branch end] findITerm Y] getNet]
+        estimate_parasitics -placement
+        set miss [expr {abs([arrival [pin_name $pin]] - $target)}]
+        $sink disconnect
+        remove_branch $branch
+        if {$best eq "" || $miss < $best_miss} {
+          set best [list $source $stages $cell]
+          set best_miss $miss
+        }
       }
     }
   }
-  lassign $best stages cell
-  set branch [build_branch clkbuf_sram_$index $source $box $stages $cell]
+  lassign $best source stages cell
+  set branch [build_branch $name $source $box $stages $cell]
   $sink connect [[[lindex $branch end] findITerm Y] getNet]
   foreach inst $branch {
     $inst setDoNotTouch 1
   }
+  return $branch
+}
+
+set index 0
+set leaves {}
+set hung {}
+foreach {sink pin} $sram_sinks {
+  set branch [hang_branch clkbuf_sram_$index $sink $pin [lindex [early_sources $sink $pin] 0]]
   dict set leaves [lindex $branch end] $pin
   dict set branches [lindex $branch end] $branch
+  lappend hung [list $sink $pin clkbuf_sram_$index [lindex $branch end]]
   incr index
+}
+
+# Second pass
+# Each branch was judged with the branches after it still missing, and the
+# branches from one trunk buffer load it together: a checker data macro
+# ended 27 ps late, 307 ps from the clock port. Once all hang, a pin that
+# is more than 10 ps off its aim gets its branch again from the same trunk
+# buffer, judged with the others in place. Moving such a branch to another
+# trunk buffer instead slowed the registers under that buffer by 20 ps.
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry sink pin name leaf
+  if {abs([arrival [pin_name $pin]] - [sram_target [$pin getInst]]) <= 10.0} {
+    continue
+  }
+  $sink disconnect
+  foreach inst [dict get $branches $leaf] {
+    $inst setDoNotTouch 0
+  }
+  remove_branch [dict get $branches $leaf]
+  set leaves [dict remove $leaves $leaf]
+  set branches [dict remove $branches $leaf]
+  set branch [hang_branch ${name}_again $sink $pin [lindex [early_sources $sink $pin] 0]]
+  dict set leaves [lindex $branch end] $pin
+  dict set branches [lindex $branch end] $branch
+  estimate_parasitics -placement
+  puts [format "SRAM branch of %s built again: %.1f ps from its aim" [pin_name $pin] \
+    [expr {[arrival [pin_name $pin]] - [sram_target [$pin getInst]]}]]
 }
 group_clock_cells [concat {*}[dict values $branches]]
 detailed_placement
