@@ -7,6 +7,8 @@
 #   CLOCK_SDC      the constraints
 #   CLOCK_CORNER   SS or FF
 #   CLOCK_REPORT   the report to write
+#   CLOCK_SINKS    optional: a table of every clock sink's arrival and hold
+#                  slack, for comparing two layouts
 # It exits with 1 when a figure breaks its limit or an SRAM clock pin has the
 # wrong number of clock gates ahead of it.
 
@@ -312,6 +314,31 @@ foreach {what entry} [list flops $flop_insertion "SRAM clock pins" $sram_inserti
 }
 foreach failure $failures {
   puts $stream "FAIL $failure"
+}
+
+# Sinks one by one: midway and late arrival, and the hold slack at the
+# flop's data pin (none for an SRAM clock pin)
+if {[info exists ::env(CLOCK_SINKS)] && $::env(CLOCK_SINKS) ne ""} {
+  set table [open $::env(CLOCK_SINKS) w]
+  puts $table "sink arrival_ps insertion_ps hold_ps"
+  foreach entry $flops {
+    lassign $entry name middle late
+    regsub {/[^/]+$} $name {/D} data
+    set hold -
+    set data_pin [get_pins -quiet $data]
+    if {$data_pin ne ""} {
+      set slack [get_property $data_pin slack_min]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        set hold [format %.2f $slack]
+      }
+    }
+    puts $table [format "%s %.2f %.2f %s" $name $middle $late $hold]
+  }
+  foreach entry $srams {
+    lassign $entry name middle late
+    puts $table [format "%s %.2f %.2f -" $name $middle $late]
+  }
+  close $table
 }
 puts $stream [expr {[llength $failures] ? "clock: FAIL" : "clock: PASS"}]
 close $stream
