@@ -44,6 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chains are stitched by location after the first global placement"
 
+# Spare cells for metal-only changes (spare_*) have their inputs on their
+# cluster's TIELO and their outputs open. The structure check finds
+# nothing in them: with [[allow]] entries for spare_* under each kind of
+# finding, it failed every entry as matching no finding. So they are not
+# listed here, and the floorplan check counts and judges them.
+
 # Longest time between two steps of the scrub walk under full load, at the
 # specification's bounds (Forced scrub, Cost and bound): 2,048 cycles of
 # force count, 4 from read to step, and the cycles that fill beats or
