@@ -543,7 +543,7 @@ def area_of(components, masters):
     return sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in components)
 
 
-def check_spares(check, placed, masters):
+def check_spares(check, placed, masters, floorplan):
     group_of = {member: group for group, body in placed.groups.items() for member in body["members"]}
     spares = {name: component for name, component in placed.components.items() if name.startswith("spare_")}
     clusters = defaultdict(list)
@@ -579,12 +579,17 @@ def check_spares(check, placed, masters):
     check.report(bool(spares) and not registers,
                  f"spares: {len(spares)} placed ({len(clusters)} clusters and {loose} cells outside them, {len(registers)} registers), "
                  f"{100 * len(spares) / max(len(cells), 1):.2f}% of the {len(cells)} cells and {100 * spare_area / max(cell_area, 1e-9):.2f}% of their area")
-    core = placed.core()
+    # The outline was fixed from the netlist's utilization at the floorplan,
+    # which repair and the clock tree later raise for any layout; the spares
+    # add to that figure.
+    core = floorplan.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = (cell_area + area_of(macros, masters)) / core_area
+    netlist_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in floorplan.components.values()
+                       if masters[c["master"]]["class"] in ("CORE", "BLOCK"))
+    utilization = (netlist_area + spare_area) / core_area
     limit = UTILIZATION + UTILIZATION_TOLERANCE
     check.report(utilization <= limit,
-                 f"placed: utilization {100 * utilization:.2f}% with the spares, which add {100 * spare_area / core_area:.2f} points "
+                 f"spares: floorplan utilization {100 * utilization:.2f}% with the spares, which add {100 * spare_area / core_area:.2f} points "
                  f"(at most {100 * limit:.1f}% on the die fixed at RTL freeze)")
 
     # Region and name
@@ -725,14 +730,15 @@ def main():
     masters = read_lefs(args.lef_dir)
     check = Check()
     check_settings(check, args.flow)
-    check_utilization(check, Def(args.floorplan), masters)
+    floorplan = Def(args.floorplan)
+    check_utilization(check, floorplan, masters)
     placed = Def(args.placed)
     check_regions(check, placed, masters)
     macros, boxes = check_macros(check, placed, masters)
     check_facing(check, placed, masters, macros, boxes)
     check_pins(check, placed)
     check_chains(check, placed)
-    check_spares(check, placed, masters)
+    check_spares(check, placed, masters, floorplan)
     print(f"check_floorplan: {check.failures} failures")
     return 1 if check.failures else 0
 

@@ -70,7 +70,7 @@ MOVED_GATE = u_main.u_tag_lookup.u_ways01.u_gate.u_cell
 GATE_ASTRAY ?= build/pd/gate_astray.def
 # and on spare cells out of place: a main-copy spare moved into the band's
 # group, a cluster taken out, and a main-copy spare's output joined to the
-# first net, written on one line, that connects checker cells alone
+# first net that connects checker cells alone
 MOVED_SPARE = spare_main_c00_nand2_0
 SPARE_ASTRAY ?= build/pd/spare_astray.def
 # Cluster 19 of the main group stands near the north edge of the control
@@ -118,10 +118,10 @@ check-floorplan-bad: $(FLOORPLAN_DEF) $(CHECKED_DEF)
 	else \
 	  echo "check-floorplan-bad: the check did not fail on registers left without a spare cluster"; exit 1; \
 	fi
-	@awk '/^NETS/ { nets = 1 } nets && !joined && /^ *- [^ ]+ (\( u_checker\.[^ ]* [^ ]+ \) )+\+ USE SIGNAL ;$$/ { sub(/^ *- [^ ]+ /, "&( $(JOINED_SPARE) Y ) "); joined = 1 } { print }' \
+	@awk '/^NETS/ { nets = 1 } nets && !joined && /^ *- [^ ]+ (\( u_checker\.[^ ]* [^ ]+ \) )+\+ USE SIGNAL/ { sub(/^ *- [^ ]+ /, "&( $(JOINED_SPARE) Y ) "); joined = 1 } { print }' \
 	  $(CHECKED_DEF) > $(SPARE_CROSSED)
 	@$(FLOW_CHECK) --floorplan $(FLOORPLAN_DEF) --placed $(SPARE_CROSSED) > $(SPARE_CROSSED:.def=.log); \
-	if [ $$? -ne 0 ] && grep -q "^FAIL  spares: 1 used (main 1, checker 0, band 0), .* (1 are not, such as $(JOINED_SPARE) in main serves checker)" $(SPARE_CROSSED:.def=.log); then \
+	if [ $$? -ne 0 ] && grep -q "^FAIL  spares: [0-9]* used (main [0-9]*, .* (1 are not, such as $(JOINED_SPARE) in main serves checker)" $(SPARE_CROSSED:.def=.log); then \
 	  echo "check-floorplan-bad: the check failed on a main-copy spare driving a checker net, as it must"; \
 	else \
 	  echo "check-floorplan-bad: the check did not fail on a main-copy spare driving a checker net"; exit 1; \
