@@ -7,6 +7,7 @@ hold:   writes a DEF in which every routed signal net except the listed ones
         alone.
 splice: puts the listed nets' routes from the routed copy into the edited
         DEF, whose other nets keep their wires as they were.
+only:   writes a DEF with the listed nets alone, for a picture of them.
 """
 
 import argparse
@@ -254,9 +255,24 @@ def splice(args):
     print(f"eco_wires: {replaced} routed nets spliced in")
 
 
+def only(args):
+    lines = open(args.def_path).readlines()
+    listed = set(open(args.nets).read().split())
+    start, end = section(lines, "NETS")
+    kept = [text for name, text in entries(lines, start, end) if name in listed]
+    special_start, special_end = section(lines, "SPECIALNETS")
+    out = lines[:special_start] + lines[special_end + 1:start]
+    out.append(f"NETS {len(kept)} ;\n")
+    for text in kept:
+        out.extend(text)
+    out.extend(lines[end:])
+    open(args.out, "w").writelines(out)
+    print(f"eco_wires: {len(kept)} nets kept for the picture")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("mode", choices=["hold", "splice"])
+    parser.add_argument("mode", choices=["hold", "splice", "only"])
     parser.add_argument("--def", dest="def_path", required=True, help="edited DEF")
     parser.add_argument("--nets", required=True, help="names of the nets that the ECO routes")
     parser.add_argument("--lef", help="technology LEF, for the wire widths (hold)")
@@ -267,6 +283,8 @@ def main():
         if not args.lef:
             fail("hold needs --lef")
         hold(args)
+    elif args.mode == "only":
+        only(args)
     else:
         if not args.routed:
             fail("splice needs --routed")

@@ -16,7 +16,9 @@ REGION_COPY = re.compile(r"^(main|checker|band)(_|$)")
 INSTANCE_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 GROUP_FIGURES = ("sequential", "combinational", "clock", "macro", "pad")
 PART_FIGURES = ("internal", "switching", "leakage")
-TABLES = ("group", "unit", "macro", "flops", "enables")
+TABLES = ("group", "unit", "macro", "flops", "enables", "spares")
+SPARE = re.compile(r"^spare_((?:main|checker|band)(?:_bank\d)?)_")
+SPARE_TYPE = re.compile(r"^([A-Z]+[0-9]*?)x[0-9p]+f?_ASAP7")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|ENDCAP)")
 
 
@@ -419,6 +421,28 @@ def enable_table(instances, macro_cells, activity, period_ns, pins):
     return [("Macro pins: share of time high and transitions a cycle", ["macro", "pin", "high_%", "transitions_per_cycle"], rows)]
 
 
+def spare_table(instances):
+    """Spare cells by region and type: count, leakage and total power."""
+    totals = {}
+    for name, values in instances.items():
+        found = SPARE.match(name)
+        if not found:
+            continue
+        kind = SPARE_TYPE.match(values["cell"])
+        if not kind:
+            raise InputError(f"spare {name} has a cell of no known type, {values['cell']}")
+        for key in ((found.group(1), kind.group(1)), (found.group(1), "all"), ("all", kind.group(1)), ("all", "all")):
+            entry = totals.setdefault(key, [0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += values["leakage_w"]
+            entry[2] += values["total_w"]
+    if not totals:
+        raise InputError("no spare cells among the instances")
+    rows = [[region, kind, count, f"{leakage * 1e6:.3f}", f"{total * 1e6:.3f}"]
+            for (region, kind), (count, leakage, total) in sorted(totals.items(), key=lambda item: (item[0][0] == "all", item[0]))]
+    return [("Spare cells", ["region", "type", "cells", "leakage_uW", "total_uW"], rows)]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power tables of a sign-off run.")
     parser.add_argument("run", type=Path, help="the sign-off run's folder")
@@ -472,6 +496,8 @@ def main():
                                  args.quiet_pct, args.flop_pins.split(","))
         elif name == "enables":
             output += enable_table(instances, macro_cells, activity, period_ns, args.macro_pins.split(","))
+        elif name == "spares":
+            output += spare_table(instances)
     print("\n".join(render(title, header, rows, args.format) for title, header, rows in output), end="")
     return 0
 
