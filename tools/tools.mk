@@ -57,3 +57,35 @@ $(EQUIV_PLACED): $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	  -- $(DESIGN_FILES) > $(EQUIV_DIR)/place.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/place.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/place.log
 	@touch $@
+
+# The ECO's final netlist against the patched RTL, with the patched RTL's
+# synthesis stages guiding the search. It stands in for the sign-off
+# command's equivalence check of the ECO, which leaves points of the ECC
+# cones undecided between the two syntheses. The same netlist against the
+# base's RTL must not be proved.
+ECO_EQUIV := $(EQUIV_DIR)/eco/proved
+
+.PHONY: eco-equiv eco-equiv-bad
+
+eco-equiv: $(ECO_EQUIV)
+
+$(ECO_EQUIV): $(ECO_FLOW_DIR)/6_final.v $(ECO_SYNTH_NETLIST)
+	@rm -f $@
+	@mkdir -p $(EQUIV_DIR)
+	@echo "equivalence, the ECO's final netlist: $(EQUIV_DIR)/eco.log"
+	@tools/equiv.sh $(ECO_FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/stages $(EQUIV_DIR)/eco \
+	  -- $(ECO_DESIGN_FILES) > $(EQUIV_DIR)/eco.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/eco.log; exit 1; }
+	@grep -h "Verdict" $(EQUIV_DIR)/eco.log
+	@touch $@
+
+eco-equiv-bad: $(ECO_FLOW_DIR)/6_final.v $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIV_DIR)
+	@if tools/equiv.sh $(ECO_FLOW_DIR)/6_final.v $(SYNTH_STAGES) $(EQUIV_DIR)/eco_bad \
+	  -- $(DESIGN_FILES) > $(EQUIV_DIR)/eco_bad.log 2>&1; then \
+	  echo "eco-equiv-bad: the ECO's netlist was proved equal to the base's RTL"; exit 1; \
+	elif grep -q "Verdict: NOT EQUIVALENT\|Verdict: INCONCLUSIVE\|Found difference" $(EQUIV_DIR)/eco_bad.log; then \
+	  grep -h "Verdict" $(EQUIV_DIR)/eco_bad.log; \
+	  echo "eco-equiv-bad: the ECO's netlist against the base's RTL failed, as it must"; \
+	else \
+	  tail -n 20 $(EQUIV_DIR)/eco_bad.log; echo "eco-equiv-bad: failed for another reason"; exit 1; \
+	fi
