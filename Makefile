@@ -81,8 +81,9 @@ signoff:
 	  echo "eco: $$target"; \
 	  $(MAKE) $(ECO_CHECK_VARS) $$target || failed="$$failed eco:$$target"; \
 	done; \
-	$(MAKE) eco-clock-compare || failed="$$failed eco-clock-compare"; \
-	$(MAKE) eco-clock-compare-bad || failed="$$failed eco-clock-compare-bad"; \
+	for target in eco-clock-compare eco-clock-compare-bad eco-equiv eco-equiv-bad; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
 	wait $$base || failed="$$failed sign-off"; \
 	cat $(SIGNOFF_LOGS)/tegmine_tl1.log; \
 	wait $$eco || failed="$$failed eco:sign-off"; \

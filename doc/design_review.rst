@@ -429,3 +429,121 @@ at SS and hold +7.5 ps at FF in both modes.
        54.5 ps ahead of their copy's (own clock check), and slack passed
        in both modes at every corner with +7.5 ps of hold at FF, none of the
        worst hold paths ending at a macro.
+
+Spare cells and a metal-only ECO (release 1.3)
+----------------------------------------------
+
+The plan of release 1.3, which puts spare cells into the base layers and
+halves the scrub force periods by a metal-only ECO on the base, was
+reviewed in the same way before it was built, by two reviewers working
+separately. They read the requirements, the plan, the specification's
+Forced scrub and Events sections, the interface, the scrubber RTL, the flow
+scripts, the sign-off configuration with the sign-off command's notes on
+the frozen table, and the bench with its mutants. Both found M1 and M2.
+Cycle and slack figures in the failing cases are readings of the RTL, the
+scripts and release 1.2's run records, not new runs. The fixes went into
+the plan before anything of release 1.3 was built, so the runs in the last
+column are those of release 1.3's base and ECO.
+
+The reviewers recomputed these and found them within their limits: the
+workload's throughput with forced reads every 512 cycles (31.936 to 31.947
+bytes a cycle in its window of 3,000 reads), the walk of 557,056 cycles,
+the bounds of 563 and 1,076 cycles, a utilization of about 52.4% with the
+spares, and the size of the netlist edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - M1
+     - About 60 spare scan flops with their clock, enables and data tied
+       low. Stitched into the chains they never shift, so the scan shift
+       fails. Left out of the chains, they fail
+       the floorplan check's scan count, the placement's check for
+       unclocked registers and full scan. Using one later adds a clock
+       sink, which the frozen clock tree forbids.
+     - serious
+     - No spare flops. The specification says why (Spare cells under
+       Floorplan): a change that needs a new register is not a metal-only
+       change in this block.
+     - scan shift on every chain of the base (``make scan-shift``), the
+       floorplan check of the base, and the ECO's frozen clock tree item
+   * - M2
+     - The bench already has twelve runs, the most that the sign-off
+       command allows, and may not reach inside the design. Tests of bit 13
+       of the checker's corrected data count, which no status response
+       carries, and of the two enables that only save power cannot be bench
+       probes, and in the gate-level runs such hierarchical names do not
+       exist.
+     - serious
+     - New cases join existing runs. A survivor that no port can show gets
+       an assertion in the RTL patch, where the mutant runs keep RTL
+       assertions, or stays listed with its reason.
+     - the ECO's mutants check, and the ECO's bench on its RTL and both
+       netlists, with the survivors listed
+   * - M3
+     - Scrub interval 600 in an idle block. The halved tag period ends 512
+       cycles after the last read, before the interval's 600, and a lone
+       request that arrives in the forced read's cycle loses the index slot
+       and is answered in 8 cycles. Bank targets do the same at intervals of
+       about 1,021 to 2,044. Release 1.2 has the case only above 1,020 for
+       tag sets and 2,044 for bank rows.
+     - serious
+     - A forced read acts only when its target was busy in the previous
+       cycle (``idle_seen`` low). After a free cycle it waits for the
+       interval. The hold in the rewrite cycle is unchanged, and the
+       full-load bounds gain at most one cycle. The specification's Known
+       weaknesses list what the qualifier leaves: the rewrite cycle, and
+       the second of two hits in a row, which a probe of the ECO's RTL
+       answered in 8 cycles.
+     - the ECO bench's case of a lone request at a large interval in the
+       forced read's cycle, answered in 7 cycles, and the full-load scrub
+       bounds of ``test=scrub_force``
+   * - M4
+     - The flow's routed and ECO databases carry no fill, because the
+       finishing stage places it, and the timing ECO may add hold buffers.
+       An ECO that starts from them and passes through the finishing stage
+       fails the frozen base layers item on every filler.
+     - serious
+     - The ECO edits the base's final database, with its fill and hold
+       buffers, which is also the frozen start. It runs no filler
+       placement, repair or detailed placement.
+     - the ECO's frozen check, with cells added, removed, resized and moved
+       all 0
+   * - M5
+     - The ECO removes the wires of the nets it touches and runs the router
+       incrementally, which also moves neighbouring nets and clock trunks,
+       while the frozen clock tree item compares only cells, places and
+       sinks. A few picoseconds moved on a trunk, or on the input net of a
+       checker bank macro, take FF hold (+7.5 ps against the 5 ps margin)
+       or skew (71.4 ps of 80 ps) past the limit, with one spare buffer a
+       cluster to repair it.
+     - serious
+     - The changed nets are routed alone with every other wire held, on M2
+       to M4 where they can be. The frozen table keeps the wires of every
+       layer that they do not use, M5 to M9 at least, with the clock trunks
+       on M6 and M7. Each clock sink's arrival is compared with the base's,
+       and four more spare buffers stand beside each check-bit macro's pin
+       edge.
+     - the ECO's frozen layers item, the project's clock check on the ECO's
+       layout against the base's, and sign-off hold at FF
+
+The review also left these lesser notes, each taken into the plan:
+
+* The base is held to the 350 ps insertion limit and to release 1.2's
+  figures, whose miss of the 300 ps budget stays open.
+* Each cluster has two buffers.
+* Spares are created once the grid, the taps and the region groups exist,
+  and each is added to its region's group, because the macro stage sends
+  unknown names to the band.
+* The spares come to 650 to 800 cells, not 500 to 700.
+* Two flat syntheses match only by register name, so the edit is worked
+  out by hand on the base netlist's cones of ``force_count`` and
+  ``overdue``, and the equivalence check proves it. Release 1.1's patch
+  generator copied fan-in cones as new cells, which a metal-only change
+  forbids.

@@ -7,7 +7,11 @@ These notes are for whoever places it, routes to it and times it. What the
 block does at its ports is in the interface document, and how it is built
 is in the specification.
 
-Release 1.2 is built in a clean clone of daa9587 (``make release``, tag
+Release 1.3 is release 1.2's block with spare cells in its base layers,
+and with the scrub force periods halved by a metal-only ECO on that base.
+The delivered block is the ECO.
+
+Release 1.2 is built in a clean clone of 4c42d33 (``make release``, tag
 ``v1.2`` on the commit that records the run), a new build from RTL on
 release 1.1's outline, macro places and pins, with the SRAM clocks and the
 quiet registers behind clock gates. It ended in SIGNOFF PASS with the
@@ -18,8 +22,38 @@ Release 1.1 is commit ea30a92 (tag ``v1.1``): release 1.0 (commit
 c0ae4c0) with the forced scrub added as an ECO on release 1.0's routed
 layout. Both stay buildable from their commits.
 
-Changes from release 1.1
-------------------------
+Changes from release 1.2 to 1.3
+-------------------------------
+
+Nothing changes at the ports or in the abstract. The base's LEF and pin
+order file are release 1.2's, byte for byte, and the ECO's are the base's,
+because a metal-only change keeps the pins, the outline and every cell.
+
+The forced scrub comes twice as often, as the interface document describes
+under Requests that wait for the scrubber. A forced read now comes 512
+cycles after the last one for a tag set and 1,024 cycles for a bank row,
+so under full load it costs one request cycle in 512 (release 1.2: one in
+1,024), and the sustained hit rate stays at least 31.94 bytes per cycle.
+An overdue read is forced only after a busy cycle of its target, so an
+uncontended request is no longer delayed by a forced read at a large scrub
+interval. The one exception is the rewrite cycle of a bank row at intervals
+above 1,020, where a lone hit can take 8 cycles.
+
+The base layers hold spare cells in clusters over both copies and the
+lockstep band, named ``spare_*``, with every input tied low and every
+output open. They are in the netlist and the GDS, and a parent's
+connectivity check may list their open outputs, which are intended. They
+hold no flop, so the scan chains are those of the base's build and the ECO
+does not change them.
+
+The netlist, SPEF, timing models, hand-off SDCs and GDS now come from the
+ECO's layout. The ECO keeps the base's cells, clock tree and upper layers,
+and the base is a new build, so the clock latency, the constraints'
+reference pin and the chain lengths are those of release 1.3's base, not
+release 1.2's.
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 Nothing changes at the ports: the same pins, layers, budgets and behaviour.
 The release 1.2 LEF and pin order file are equal to release 1.1's (and so
@@ -75,7 +109,8 @@ File                           Contents
 ``tegmine_tl1_ff.lib``         timing model at FF, with OCV derates
 ``tegmine_tl1_pins.csv``       pin order: edge, position along it, port, direction,
                                layer and pin centre
-``tegmine_tl1.v``              routed netlist, without fill and tap cells
+``tegmine_tl1.v``              routed netlist, without fill and tap cells, spare
+                               cells included
 ``tegmine_tl1.spef``           extracted parasitics of the routed netlist
 ``tegmine_tl1.sdc``            functional constraints, in plain SDC
 ``tegmine_tl1_scan_shift.sdc`` scan shift constraints, in plain SDC

@@ -111,9 +111,10 @@ A read that hits, with no other request in the block, no fill beat or tag
 write in the cycles before it and ``resp_ready`` high, is answered with ``resp_valid`` high seven cycles after its request
 transfer: if the request transfers at rising edge ``n``, ``resp_valid`` is
 first sampled high at edge ``n + 7``. This is the hit latency (the
-specification's limit is 7 cycles). With a request in every cycle and
-``resp_ready`` held high, hits are answered one per cycle, which is 32 bytes
-per cycle.
+specification's limit is 7 cycles). The scrubber's one exception to this
+is listed under Requests that wait for the scrubber. With a request in every
+cycle and ``resp_ready`` held high, hits are answered one per cycle, which
+is 32 bytes per cycle, less the cycles that forced scrub reads take.
 
 Misses
 ------
@@ -308,17 +309,18 @@ bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
   writes that bank and no read goes to either bank. It rewrites a row in
   which it found an error, unless a fill or tag write reached it after the
   scrub read, in which case the rewrite is dropped.
-* In release 1.1, a scrub read that has not come within 1,024 cycles of the
-  last one (tag set) or 2,048 cycles (bank row) is forced, whatever the
-  interval, as long as the interval is not 0. Under full load the interval
-  register therefore sets nothing: the walk advances one tag set per
-  1,024 cycles and one bank row per 2,048 cycles, plus any cycles that fills
-  take, and a whole walk takes about 1.11 million cycles. Under lighter load the interval acts as
-  before and the forced read comes only when the free cycles run short. A
-  forced read delays requests and responses as described under Requests
-  that wait for the scrubber. In release 1.0 the scrubber never delays a
-  response, and with a request in every cycle its walk stops until the
-  traffic pauses.
+* A scrub read that has not come within 512 cycles of the last one (tag
+  set) or 1,024 cycles (bank row) is overdue, whatever the interval, as
+  long as the interval is not 0. An overdue read is forced only in a cycle
+  that follows one in which its target was not free, in the sense of the
+  item above. After a free cycle it waits for the interval like any other
+  scrub read. Under full load the interval register
+  therefore sets nothing: the walk advances one tag set per 512 cycles and
+  one bank row per 1,024 cycles, plus any cycles that fills take, and a
+  whole walk takes about 557,000 cycles. Under lighter load the interval
+  acts as before and the forced read comes only when the free cycles run
+  short. A forced read delays requests and responses as described under
+  Requests that wait for the scrubber.
 
 Fault reports
 -------------
@@ -425,8 +427,8 @@ the outcome is as follows.
 * A fill beat and a read of the same bank in one cycle: the fill is written
   first and the read follows; the read's response keeps its place in order.
 * A fill or read and a scrub of one bank: the scrub waits, unless it is
-  forced (release 1.1). A forced bank scrub waits for a fill but holds
-  every read, as described under Requests that wait for the scrubber.
+  forced. A forced bank scrub waits for a fill but holds every read, as
+  described under Requests that wait for the scrubber.
 * A scrub rewrite and a fill to the same row: the fill wins and the
   rewrite is dropped.
 * A tag write to the set of a lookup at any time from its tag read until it
@@ -444,32 +446,62 @@ the outcome is as follows.
 Requests that wait for the scrubber
 -----------------------------------
 
-Release 1.1 changes only the timing of ``req_ready``, ``resp_valid`` and the
-response stream, and only when a scrub read is forced. Data, order, error
-reports and every other port behave as in release 1.0. Nothing waits while
-the interval is 0, or while the block has spare cycles for the scrubber at
-its interval.
+The forced scrub changes only the timing of ``req_ready``, ``resp_valid``
+and the response stream, and only when a scrub read is forced. Data, order,
+error reports and every other port behave as they would without forced
+reads. Nothing waits while the interval is 0, or while the block has spare
+cycles for the scrubber at its interval, with the one exception listed
+below.
 
 * Forced tag read. In the cycle it takes the index slot, the request at the
   head of the request window (a new request or a replay) is not looked up
   and waits one cycle, as behind a fill completion. If the window is full,
   ``req_ready`` stays low for that cycle. A completion or a waiting
   invalidation in that cycle goes first and the scrub takes the next slot.
-  This happens at most once per 1,024 cycles.
+  This happens at most once per 512 cycles.
 * Forced bank read. No read is issued to either bank in the cycle of the
   scrub read and in its rewrite cycle two cycles later. The response stream
   then has a gap of one cycle for each, and reads queue behind them, so
   ``req_ready`` can fall when the queues fill. A fill beat to the scrubbed
   bank in the read cycle delays the read by a cycle and the hold lasts one
-  cycle more. This happens at most twice per 2,048 cycles, plus once more for
-  each such fill beat.
+  cycle more. This happens at most twice per 1,024 cycles, plus once more
+  for each such fill beat.
 * A forced read whose row must be read again (a fill took the bank in its
   rewrite cycle, or a tag write made the tag scrub stale) repeats at once,
   with the same waits.
 
-At full load the request stream loses at most one cycle in 1,024 on
-average, so the sustained hit rate stays at least 31.97 bytes per cycle.
-An uncontended hit still takes 7 cycles.
+A forced read acts only in a cycle that follows a busy cycle of its
+target. A lone request, with no other traffic in the cycles before it, is
+therefore never delayed by a forced read's index slot or read-cycle hold,
+at any interval, and is answered in 7 cycles. There are two exceptions:
+
+* Rewrite cycle at a large bank interval. With the scrub interval above
+  1,020, an idle block lets a bank row fall overdue before the interval
+  runs out. Its read then starts at the interval, as an ordinary read, but
+  it is still overdue and holds both banks in its rewrite cycle, two cycles
+  after the read. A lone hit whose bank read falls in exactly that cycle
+  waits one cycle and is answered in 8 cycles. At an interval of 2,000
+  this is the hit taken 2,002 cycles after the interval write, and at
+  1,100 the one taken 1,102 cycles after it.
+* Second of two hits in a row. Once a target is overdue in an idle block
+  (above an interval of 508 for a tag set, 1,020 for a bank row), the first
+  hit makes its target busy, and the forced read acts in the next cycle. A
+  second hit right behind the first is answered in 8 cycles. This can
+  happen once for each step of the walk, between the end of the force
+  period and the interval.
+
+At full load the request stream loses one cycle in 512 on average, so the
+sustained hit rate is about 32 x 511 / 512 = 31.94 bytes per cycle. The
+testbench's workload window measures 31.936.
+
+Releases 1.1 and 1.2 force a read 1,024 cycles (tag set) or 2,048 cycles
+(bank row) after the last one, in any cycle, and lose at most one cycle in
+1,024. In those releases an idle block at an interval above 1,020 (tag) or
+2,044 (bank) can delay a lone request by one cycle at the forced read
+itself. Release 1.3's base layers, before its metal-only ECO, behave like
+release 1.2, and the delivered block is the ECO. Release 1.0 never delays a
+response for the scrubber, and with a request in every cycle its walk stops
+until the traffic pauses.
 
 Scan
 ----

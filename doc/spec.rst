@@ -214,7 +214,7 @@ A stale request is replayed. It and every request behind it in the pipeline
 are discarded and issued again in order from the request window, ahead of
 new requests. The order queue is still filled in request order. Internal
 operations behind it carry on. A stale completion or invalidation is offered
-again by its source. A stale scrub is dropped, and the walk moves on.
+again by its source. A stale scrub is dropped, and its set is read again.
 
 Nothing waits at compare, and every hold is a replay. A read is replayed
 when it is stale, or when it misses, merges with nothing, and either no miss
@@ -448,8 +448,8 @@ of 256 in an idle block, one walk takes 576 x 256 = 147,456 cycles, about
 147 us.
 
 A tag scrub is an operation in the tag pipeline. If it is not stale, it
-rewrites each 64-bit word that had a corrected way. If it is stale, it is
-dropped. The walk moves on in both cases.
+rewrites each 64-bit word that had a corrected way, and the walk moves on.
+If it is stale, it is dropped and the set is read again.
 
 A bank scrub that starts in cycle r reads its row at edge r + 1, and the
 common corrector holds the row in cycle r + 2. The row is rewritten at
@@ -464,22 +464,36 @@ delays a request or a fill. Under a request in every cycle its target is
 never free, so the walk stops until the traffic pauses, and a word that no
 request reads is never checked.
 
-Forced scrub (release 1.1)
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Forced scrub
+^^^^^^^^^^^^
 
-Release 1.1 bounds the time between two steps of the walk at any load. A
-force count counts the cycles in which the scrubber waits for its next
+The forced scrub bounds the time between two steps of the walk at any load.
+A force count counts the cycles in which the scrubber waits for its next
 target. It starts four cycles after each read, forced or not, when the
 scrubber is back waiting, and is held at 0 while the interval is 0. Its end
-counts (1,019 and 2,043) put the forced read 1,024 cycles after the last
-read for a tag target and 2,048 cycles after it for a bank target. The
-target is then overdue and stays so until the walk steps past it. The
-count starts from the scrubber's state rather than from the read itself so
-that the bank's free test, which comes late through the read issue, stays
-off its path. For the same reason the intake keeps a flag beside the
-interval register that is set when the interval is not 0. The idle count
-and the interval still act as before, so in a block with spare cycles the
-walk goes at the interval's pace and the force count never runs out.
+counts (507 and 1,019) make the target overdue 512 cycles after the last
+read for a tag target and 1,024 cycles after it for a bank target. The
+target then stays overdue until the walk steps past it. The count starts
+from the scrubber's state rather than from the read itself so that the
+bank's free test, which comes late through the read issue, stays off its
+path. For the same reason the intake keeps a flag beside the interval
+register that is set when the interval is not 0. The idle count and the
+interval still act as before, so in a block with spare cycles the walk goes
+at the interval's pace and the force count never runs out.
+
+An overdue read is forced only when its target was busy in the previous
+cycle, that is, when the scrubber's registered free flag (``idle_seen``) is
+low. A forced read takes the index slot ahead of requests, or holds the
+banks while it waits to read. After a free cycle the overdue read waits for
+the interval instead, as an ordinary scrub read does. Without this
+qualifier an idle block at a large interval would reach the force count
+before the interval. At an interval of 600, for example, a tag set falls
+overdue 512 cycles after its last read, and a lone request that arrives in
+the forced read's cycle would lose the index slot and be answered in 8
+cycles, one over the specification's limit. Under full load no cycle is
+free, so the qualifier changes nothing there beyond a forced read coming at
+most one cycle later. The hold in the rewrite cycle still follows the
+overdue flag alone (see Known weaknesses).
 
 A forced tag read takes the index slot ahead of requests, replays included,
 but after fill completions and a waiting invalidation. If one of those takes
@@ -504,15 +518,27 @@ single-bit error in one copy could split the walks. With forced reads that
 would put the copies' holds in different cycles and raise a level 3
 mismatch for a corrected error.
 
+The periods above are those of the delivered block, release 1.3's ECO.
+Releases 1.1 and 1.2 force a tag set 1,024 cycles and a bank row 2,048
+cycles after the last read (end counts 1,019 and 2,043), with no qualifier.
+Release 1.3's base layers are built from release 1.2's RTL and keep those
+periods until the metal-only ECO (see Release 1.3). Without the qualifier,
+an idle block of those builds meets the 8-cycle case above at intervals over
+1,020 for a tag set and over 2,044 for a bank row.
+
 Cost and bound
 ^^^^^^^^^^^^^^
 
 At full load a forced tag read costs the request stream one index slot per
-1,024 cycles, and a forced bank read two issue cycles per 2,048 cycles. Both
-are one cycle in 1,024, so the sustained hit workload still returns at
-least 32 x 1,023 / 1,024 = 31.97 bytes per cycle, above the 31.9 goal. The
-forced scrub never acts in an uncontended hit, which keeps its latency at 7
-cycles.
+512 cycles, and a forced bank read two issue cycles per 1,024 cycles. Both
+are one cycle in 512, so the sustained hit workload returns about
+32 x 511 / 512 = 31.94 bytes per cycle, above the 31.9 goal (releases 1.1
+and 1.2: one cycle in 1,024, 31.97 bytes per cycle). The workload run's
+window of 5,974 cycles measures 31.936 on the ECO's RTL. Because a forced
+read acts only after a busy cycle, it never delays a lone hit's index slot
+or bank read, and the hit latency stays at 7 cycles. The exceptions, the
+rewrite cycle and the second of two hits in a row, are under Known
+weaknesses.
 
 Under a request in every cycle the time between two steps of the walk is
 made up as follows. A step comes a fixed number of cycles after its read,
@@ -521,20 +547,30 @@ so the time between two steps is the time between their reads.
 ====================================== ================== ==================
 Part                                   Tag set (cycles)   Bank row (cycles)
 ====================================== ================== ==================
-forced read, after the last read       1,024              2,048
-slots or bank cycles taken by others   completions and    fill beats on the
-                                       one invalidation   target bank
+forced read, after the last read       512                1,024
+slots or bank cycles taken by others   51                 52
+qualifier                              1                  1
+sign-off goal                          564                1,077
 ====================================== ================== ==================
 
 Completions and fill beats come only from misses in flight, at most
 ``MISS_ENTRIES`` = 22 lines with two beats each, so they add at most about
-45 cycles, and a fill beat that takes the bank in a rewrite cycle costs one
-more read. The bound is therefore about 1,075 cycles for a tag set and
-2,100 cycles for a bank row. A whole walk under full load takes
-64 x 1,024 + 512 x 2,048 = 1,114,112 cycles, about 1.11 ms at 1 GHz, when
-no fill gets in the way. The testbench run ``test=scrub_force`` measures the
-longest time between two steps in each of its three phases and holds it to
-these bounds.
+45 cycles. A tag set can also lose a slot to a waiting invalidation, and a
+fill beat that takes a bank in a rewrite cycle costs a bank row one more
+read. Release 1.1 allowed 51 cycles for all of these in a tag set and 52 in
+a bank row, and release 1.3 keeps those allowances. Without the qualifier
+the bound is therefore 512 + 51 = 563 cycles for a tag set and
+1,024 + 52 = 1,076 cycles for a bank row. The qualifier can hold a forced
+read for one cycle more, when a free cycle comes just before it, which gives
+the goals of 564 and 1,077 cycles in the ECO's sign-off configuration. The
+base keeps release 1.2's goals of 1,075 and 2,100 cycles.
+
+A whole walk under full load takes 64 x 512 + 512 x 1,024 = 557,056 cycles,
+about 0.56 ms at 1 GHz, when no fill gets in the way. In releases 1.1 and
+1.2 it takes 64 x 1,024 + 512 x 2,048 = 1,114,112 cycles, about 1.11 ms.
+The testbench run ``test=scrub_force`` measures the longest time between
+two steps in each of its three phases, and sign-off holds each figure to
+its goal.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -544,10 +580,36 @@ The RTL as built has these weaknesses.
 * Release 1.0's scrubber halts under a request in every cycle. A tag target
   never gets the index slot, and because the walk goes strictly in order,
   the whole walk waits until the traffic pauses. Release 1.1 removes this
-  with the forced scrub, at the cost of one request cycle in 1,024.
+  with the forced scrub, at the cost of one request cycle in 1,024, and
+  release 1.3 halves the periods at the cost of one cycle in 512.
 * The force periods are fixed. Under full load a whole walk takes about
-  1.11 ms whatever the interval, and a word can hold an upset that long
-  before the scrubber checks it.
+  0.56 ms whatever the interval (1.11 ms in releases 1.1 and 1.2 and in
+  release 1.3's base layers), and a word can hold an upset that long before
+  the scrubber checks it.
+* The qualifier does not cover the rewrite cycle. In an idle block at a
+  bank interval above 1,020, a bank row falls overdue before the interval
+  runs out, so its read waits for the interval and starts as an ordinary
+  one. The row is still overdue, however, and the read holds both banks in
+  its rewrite cycle. A lone hit whose bank read falls in exactly that cycle
+  waits one cycle and is answered in 8 cycles, one over the limit. We found
+  this by reasoning on the RTL change, and a probe of the ECO's RTL (a copy
+  of the testbench, each arrival from its own reset) showed it at interval
+  2,000 for the hit taken 2,002 cycles after the interval write, and at
+  1,100 for the one taken at 1,102, while at 1,000 no arrival between 988
+  and 1,012 cycles was delayed. Tag sets are not affected, because a tag
+  scrub has no rewrite cycle of its own. Holding the rewrite cycle only
+  for a read that was forced would need a new register, which a metal-only
+  change cannot add.
+* The qualifier moves the case of the design review's finding M3 to the
+  second of two hits in a row.
+  Once a target is overdue in an idle block at a large interval, the first
+  hit makes its target busy, the forced read acts in the next cycle, and a
+  second hit right behind the first is answered in 8 cycles. The same probe
+  showed it for a tag set at interval 600 (pairs taken 520 to 524 cycles
+  after the first ``req_ready``) and for a bank row at 2,000 (1,100 to 1,104
+  cycles after the interval write). It can happen once for each step of
+  the walk, anywhere between the end of the force period and the interval,
+  where release 1.2 delayed only a hit in the forced cycle itself.
 * A tag error that stays in the macro is reported on every lookup of its
   set until the word is rewritten, and every report is counted. One flipped
   tag bit can give many level 1 reports before the scrubber reaches it.
@@ -1070,6 +1132,107 @@ Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and an M7, M8 and M9 mesh whose M8 and M9 straps are the block's
 supply pins. Macros are joined from their M4 pins to M5.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cells, so that a later change
+can be made by metal and via edits alone once the base masks exist. Without
+them any change to the logic needs every layer again. The spares stand in
+clusters of 13 cells, LVT like the logic around them.
+
+=========== =====
+Cell        Count
+=========== =====
+INVx1       2
+NAND2x1     2
+NOR2x1      2
+AOI22x1     1
+OAI22x1     1
+XOR2x1      1
+BUFx2       1
+BUFx4f      1
+TIEHIx1     1
+TIELOx1     1
+=========== =====
+
+The TIELO holds every spare input of its cluster low, and the TIEHI is
+there for a pin that a change must hold high.
+
+Clusters stand on a grid of 20 um pitch over each copy's logic area, the
+bank channels and the north band included, and over the lockstep band, so
+that any register has a cluster within about 15 um. The grid is centred on
+each copy and on the band, then moved 2 um east and north: the
+timing-driven placement swings by 100 ps and more with small changes of the
+fixed cells, and the centred grid left the checker's bank 1 write data
+137 ps short where this one met timing. A grid point that falls on a macro
+moves to the nearest free row of its region, and is dropped where another
+cluster already stands within half a pitch, as over the macro columns. Any
+stretch of row that is still more than 15 um from a cluster then gets one
+of its own. A cluster's 13 cells abut in one row. The floorplan check counts the spares by
+region, and fails a spare outside its region and a register with no cluster
+within 20 um.
+
+The check-bit macros' inputs needed hold buffers in the base, so an ECO
+that adds a path into one of them may need a hold buffer too. Four more
+spare buffers (two BUFx2 and two BUFx4f) therefore stand in the strip along
+each check-bit macro's pin edge, spread over its height, with their inputs
+on the TIELO of the nearest cluster of their group.
+
+The spare stage (``flow/2_4_spares.tcl``) runs once the power grid and taps
+stand and the region groups exist, before the first placement. Each spare is
+added to the group of its region, because the macro stage would give any
+name outside the two copies to the band. It is placed and fixed there, and
+marked dont_touch, so that placement and repair never move, size or remove
+it. Every spare input sits on its own cluster's TIELO, and every output
+stays open. The names carry the group, ``spare_<group>_c<NN>_<kind>`` for a
+cluster's cells (``spare_main_bank0_c03_nand2_0``, for instance) and
+``spare_<group>_strip<N>_buf`` for the strip buffers.
+
+There are no spare flops. A spare scan flop with its clock, enable and data
+tied off never shifts, so in a chain it breaks the scan shift, and left out
+of the chains it breaks full scan. Wiring one in later adds a clock sink,
+which a frozen clock tree forbids. A change that needs a new register is
+therefore not a metal-only change in this block.
+
+With the spares, a metal-only change can:
+
+* reconnect existing pins, of spares and of the logic,
+* invert a signal, or add a few gates of logic in each copy within reach of
+  a cluster,
+* fix hold or slew with a spare buffer.
+
+It cannot add a register or any other clock sink, change a macro, add a
+port, or move or resize a cell. Each copy's change must use spares of its
+own region, never the other copy's, to keep the copies apart for the safety
+analysis. A gate type that no cluster holds must be composed from those
+that it does hold.
+
+We planned about 25 to 30 clusters a copy and a few in the band, 650 to
+800 cells. The grid of 20 um needs more, because the points around the
+macro columns move into the channels and the north band and stay where
+they stand more than half a pitch from the next cluster. The base holds 76
+clusters and 16 strip buffers, 1,004 cells (``make check-floorplan`` on the
+base of the release 1.3 run record):
+
+============= ======== === ===== ==== ===== ===== ==== === ===== ===== =====
+Region        Clusters INV NAND2 NOR2 AOI22 OAI22 XOR2 BUF TIEHI TIELO Cells
+============= ======== === ===== ==== ===== ===== ==== === ===== ===== =====
+main          28       56  56    56   28    28    28   56  28    28    364
+main_bank0    5        10  10    10   5     5     5    14  5     5     69
+main_bank1    5        10  10    10   5     5     5    14  5     5     69
+band          5        10  10    10   5     5     5    10  5     5     65
+checker       27       54  54    54   27    27    27   54  27    27    351
+checker_bank0 3        6   6     6    3     3     3    10  3     3     43
+checker_bank1 3        6   6     6    3     3     3    10  3     3     43
+total         76       152 152   152  76    76    76   168 76    76    1,004
+============= ======== === ===== ==== ===== ===== ==== === ===== ===== =====
+
+They are 2.0% of the base's cells and 91.3 um2, and add 0.22 points to the
+utilization from which the outline was fixed (52.39% against 52.17%, within
+the 53.5% that the floorplan check allows). Every register has a cluster
+of its own region within 15.54 um, and six stand more than 15 um from one.
+The grid's shift leaves the main copy five clusters more than the checker.
+
 Power
 ~~~~~
 
@@ -1296,18 +1459,21 @@ Run                       Cases
                           case of finding L6 of the Tegmine-TL1 design review, a loss report,
                           normal reporting afterwards, masked events, a random burst, the lost
                           count's saturation and two uncorrectable arrivals in one cycle
-``test=scrub_force``      release 1.1 only: errors planted just ahead of the walk, then a request
-                          in every cycle, in three phases (bank rows in both copies after a miss,
+``test=scrub_force``      errors planted just ahead of the walk, then a request in every cycle,
+                          in three phases (bank rows in both copies after a miss,
                           bank rows in one copy at a time, tag sets behind a replay burst with
                           every miss entry busy), each with the longest time between two steps
                           of the walk (``FIGURE scrub_bank_step_cycles``,
                           ``scrub_copy_step_cycles``, ``scrub_tag_step_cycles``)
 ========================= ==========================================================================
 
-Release 1.1's bench is release 1.0's with a patch (see Release 1.1 below).
-It holds the sign-off command's limit of twelve runs by running the two
-random seeds in one run (``test=random +seed=1 +seeds=2``), one after the
-other with a reset between, which checks everything the two runs checked.
+Release 1.1 added ``test=scrub_force`` to release 1.0's bench as a patch
+(see Release 1.1 below), and release 1.2 folded that patch into the bench.
+The bench holds the sign-off command's limit of twelve runs by running the
+two random seeds in one run (``test=random +seed=1 +seeds=2``), one after
+the other with a reset between, which checks everything the two runs
+checked. The ECO of release 1.3 has a bench of its own, a patch on this one
+(see Release 1.3).
 
 Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two
@@ -1320,7 +1486,12 @@ reasoning, none of them can be seen at the ports. The first only adds SRAM
 reads whose data is never taken, the second is in the checker copy, whose
 counters the status word does not carry, and the third lets the flags
 change while the reset is held, when no miss can be allocated or poisoned.
-No proof of that was run, so they stay listed as surviving.
+No proof of that was run, so they stay listed as surviving. The draws of
+releases 1.1 and 1.2 left four survivors, which the README lists: the chip
+enable of one data SRAM held at 1, bit 13 of the checker's corrected data
+error counter held at 0, a constant bit of the miss tracker's compare with
+``ENTRY_FILL``, and the order queue's term of a bank gate's enable held
+at 1. The bench of release 1.3's ECO takes them up (see Release 1.3).
 
 Model checking
 --------------
@@ -1403,12 +1574,14 @@ core to 53.16% at the floorplan, against 53.10% for the frozen netlist.
 Release 1.1
 -----------
 
-Release 1.1 adds the forced scrub (see Scrubber) to the block that release
-1.0 handed over, as a functional ECO on release 1.0's routed database.
-Release 1.0's RTL, bench, constraints and flow stay as they are, so that
-``make`` still builds its routed database. The RTL and bench changes are
-patches (``eco/rtl.patch``, ``eco/tb.patch``) that make applies to copies
-under ``build/eco/src``.
+Release 1.1 added the forced scrub (see Scrubber) to the block that
+release 1.0 handed over, as a functional ECO on release 1.0's routed
+database, with the periods of 1,024 and 2,048 cycles. Release 1.0's RTL,
+bench, constraints and flow stayed as they were, so that ``make`` still
+built its routed database. The RTL and bench changes were patches in
+``eco/`` that make applied to copies under ``build/eco/src``. Release 1.2
+folded them into ``rtl/`` and ``tb/``, and the scripts named below stand at
+release 1.1's commit (ea30a92).
 
 The ECO is made in three steps.
 
@@ -1453,3 +1626,149 @@ cells moved           0       every start cell is locked
 cells resized         50      threshold swaps only (6 in the ECO stage)
 nets routed again     2,000   about four nets for each added cell
 ===================== ======= ==============================================
+
+Release 1.3
+-----------
+
+Release 1.3 is the block as it would go to a tape-out that expects
+metal-only fixes. It has two sign-off configurations.
+
+========================= ==================================================
+Configuration             Build
+========================= ==================================================
+``tegmine_tl1``           the base: release 1.2's RTL, bench and
+                          constraints, unchanged, built from RTL with spare
+                          cells in the base layers
+``tegmine_tl1_metal_eco`` the ECO: the halved scrub force periods, made on
+                          the base's final database by metal and via edits
+                          alone
+========================= ==================================================
+
+The delivered block is the ECO.
+
+Base
+~~~~
+
+The base is release 1.2's build with one stage added, the spare cells (see
+Spare cells under Floorplan), between the power grid and the first
+placement. Its outline, macro places and pins are release 1.2's, so its LEF
+and pin order file are release 1.2's, and release 1.1's, byte for byte. It
+holds every target of release 1.2: both power goals, the setup and hold
+margins of 10 and 5 ps, skew within 80 ps, insertion within 350 ps and no
+worse than release 1.2's 313.7 ps to the flops and 301.9 ps to the SRAM
+clock pins, the hold-buffer and SLVT shares, IR drop and the 4:1 die.
+Release 1.2's miss of the 300 ps insertion budget stays open.
+
+Change
+~~~~~~
+
+The change is in the scrubber alone (``eco/rtl.patch``). The end counts of
+the force count become 507 and 1,019, and the qualifier
+``pressed = forced && !idle_seen`` takes the place of ``forced`` for the
+index slot and for the hold in the waiting state, while the hold in the
+rewrite cycle stays on ``forced`` (see Forced scrub). No register is added.
+The 11-bit force count holds the new end counts, and ``idle_seen`` is
+already a register.
+
+The edit to the compare is small because the end counts differ in two
+bits only. The old ones are 2,043 and 1,019 (111 1111 1011 and
+011 1111 1011 in binary), and the new ones 1,019 and 507 (011 1111 1011
+and 001 1111 1011). Bit 10 was compared with 1 for a bank target and 0
+for a tag target, and is now compared with 0. Bit 9 was compared with 1,
+and now follows the target as bit 10 did. The other nine bits are
+unchanged.
+
+The bench's patch (``eco/tb.patch``) changes the reference model and the
+scrub bounds, and takes up what the locked bench left to the next
+functional release. The bench may have at most twelve runs and cannot reach
+inside the design, so new cases join existing runs, and a surviving mutant
+that no port can show gets an assertion in the RTL patch, where the mutant
+runs keep RTL assertions, or stays listed with its reason. make applies
+both patches to copies under ``build/eco/src``, as in release 1.1.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Two flat syntheses of nearly the same RTL match only by register name, and
+release 1.1's patch generator copied the fan-in cones of changed endpoints
+as new cells, which a metal-only change forbids. The edit is therefore
+worked out by hand on the base's final netlist, on the cones of the
+scrubber's force count (``force_count``), its overdue flag (``overdue``)
+and its free flag (``idle_seen``) in each copy, and written down as a list
+of connections (``eco/scrub_edit.txt``) with the reasoning for each copy.
+The flat synthesis built the two copies' cones differently, so the lists
+differ. Each line of the list is checked against the base before anything
+changes, so an edit made for one base is never applied to another.
+
+In both copies the compare is an AND of the count's bits against the end
+count, with bit 10 compared against the target's kind. The edit moves
+three pins (four in the checker, where one gate reads bit 10 twice): the
+gate that compared bit 10 with the kind now reads bit 9, and the gate that
+read bit 9 now reads bit 10 inverted (the flop's QN), so that bit 10 must
+be 0. The qualifier needs spare gates. The forced term of each copy also
+feeds the force count's clock gate and the rewrite-cycle hold, which must
+keep it, so ``idle_seen`` is ORed in beside it instead, into the term that
+names the target's kind:
+
+============ ========================================= ========================
+Copy         Term                                      Spares
+============ ========================================= ========================
+both         forced tag read: !tag becomes             NAND2 of tag and
+             !tag | idle_seen                          idle_seen's QN
+main         waiting-state bank hold: its second tag   INV of idle_seen's QN
+             input becomes idle_seen
+main         due: !overdue becomes !overdue |          INV of overdue's QN and
+             idle_seen                                 a NAND2
+checker      waiting-state bank hold: tag becomes      NAND2 of !tag and
+             tag | idle_seen                           idle_seen's QN
+checker      due: overdue becomes overdue & !idle_seen INV of idle_seen's QN
+                                                       and a NOR2
+============ ========================================= ========================
+
+Each copy uses four spares of its own region (main: two NAND2 and two INV
+from clusters ``spare_main_c13`` and ``spare_main_c08``; checker: two NAND2,
+an INV and a NOR2 from ``spare_checker_c18`` and ``spare_checker_c17``).
+Each spare is the nearest unused one of its kind to the cells on its path
+with the least slack: placed by the mean of all the cells it joins, a
+checker NAND2 stood 50 um from its load and the ECO missed setup by 34 ps.
+In all, 26 pins move and 29 nets are routed again, among them the four
+clusters' tie nets, whose used inputs leave them.
+
+The ECO stage applies the list to the base's final database (``6_final``,
+with its fill and the base's hold buffers), which is also the start of the
+frozen table. It reconnects pins of spare and existing cells and does
+nothing else. No cell is added, removed, moved or resized, fill and ties
+included, and no filler placement, repair or detailed placement runs.
+
+The wires of the nets that the edit touches are removed, and those nets are
+routed alone, with every other wire held as it is. We do not use the
+router's incremental mode, because it also moves neighbouring wires and
+clock trunks, which the frozen clock tree item does not see. A few
+picoseconds moved on a trunk, or on the input net of a checker bank macro,
+would take FF hold (+7.5 ps in release 1.2, against the 5 ps margin) or
+skew (71.4 ps of 80 ps at SS) past its limit. Instead every other net is
+written as a special net whose wires are fixed shapes
+(``flow/eco_wires.py``), the router routes the touched nets in that
+layout, and their routes are spliced back into the edited one. They route
+on M1 to M4: with M2 to M4 alone the router left seven spacing violations
+at a checker spare, whose pins stand between its neighbours' tied pins.
+Two touched nets, the copies' tag terms, ran partly on M5 in the base and
+lose those pieces.
+
+The ECO's sign-off configuration has a ``[frozen]`` table whose start is
+the base's final DEF. It keeps the ports, pins, pin order, outline,
+placement, base layers and clock tree, and the wires and vias of M5 to M9,
+with the two tag-term nets as the only exception. Its goals hold cells
+added, removed, resized and moved at 0 and the nets routed again at 40 at
+most. The configuration's synthesis netlist is the patched RTL's. The
+sign-off command's equivalence check leaves twelve points of the ECC cones
+undecided between that netlist and the edited one, whose cones the base's
+synthesis mapped differently, so ``make eco-equiv`` proves the ECO's
+netlist against the patched RTL with the project's own equivalence run
+(see the README for how that stands in). ``make eco-clock-compare``
+compares each clock sink's arrival, skew, insertion and hold slack on the
+ECO's layout with the base's, both extracted from their DEFs.
+
+The ECO must give SIGNOFF PASS with every ``[frozen]`` item passing, the
+scrub bounds of 564 and 1,077 cycles as goals (see Cost and bound), every
+other goal and margin of the base, and a LEF equal to the base's.
