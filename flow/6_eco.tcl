@@ -36,7 +36,33 @@ proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-if {$hold_worst >= $hold_margin && $setup_worst >= $setup_margin} {
+# Scan enable leaves
+# Case analysis holds scan_en in both modes, so repair never sees the slew
+# on its tree, which sign-off checks against the library's 320 ps. A leaf
+# whose flops the final placement spread apart (one over 100 um, 340 ps at
+# its far pins at SS) is upsized here, with the case analysis lifted to
+# find it.
+set scan_limit 300.0
+set slow_leaves {}
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_en_[a-z]+_0_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
+    }
+  }
+  if {$worst > $scan_limit} {
+    lappend slow_leaves $inst
+    puts [format "scan enable leaf %s: %.1f ps at its farthest pin" [$inst getName] $worst]
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
+if {$hold_worst >= $hold_margin && $setup_worst >= $setup_margin && ![llength $slow_leaves]} {
   puts "no endpoint below the margins, the routed database stands"
   set edited 0
 } else {
@@ -57,6 +83,11 @@ if {$hold_worst >= $hold_margin && $setup_worst >= $setup_margin} {
 
   # Repair
   global_route -start_incremental
+  foreach inst $slow_leaves {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    $inst setDoNotTouch 1
+  }
   if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
