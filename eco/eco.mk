@@ -142,3 +142,22 @@ ECO_CHECK_VARS = FLOW_CHECK_ONLY=1 FLOW_DIR=$(ECO_FLOW_DIR) FLOORPLAN_DEF=$(FLOW
   SCAN_DIR=$(ECO_DIR)/scan_shift FOUR_STATE_DIR=$(ECO_DIR)/four_state VIEWS_DIR=$(ECO_DIR)/views \
   FOUR_STATE_DESIGN=eco/design.json FOUR_STATE_BAD_RTL=$(ECO_SRC)/rtl/tl1_response.sv \
   SIGNOFF_RUN=build/signoff/tegmine_tl1_metal_eco WORST_PATHS=$(ECO_DIR)/worst_paths
+
+# Pictures: the base's placement by region with the spares in red, the
+# ECO's nets over the cells around each copy's edit, and the routed layout
+.PHONY: eco-pictures
+
+PICTURE_LEFS = $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,--lef $(FLOW_PLATFORM)/lef/$(lef).lef)
+
+eco-pictures: $(ECO_FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.def scripts/placement_picture.py flow/picture.tcl flow/eco_picture.tcl
+	python3 scripts/placement_picture.py --def $(FLOW_DIR)/6_final.def --mark-instance '^spare_' \
+	  $(PICTURE_LEFS) --out $(ECO_FLOW_DIR)/spares_placement.png
+	python3 flow/eco_wires.py only --def $(ECO_FLOW_DIR)/6_final.def --nets $(ECO_FLOW_DIR)/eco_nets.txt \
+	  --out $(ECO_FLOW_DIR)/eco_nets_only.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/eco_nets_only.def \
+	  PICTURE_PNG=$(ECO_FLOW_DIR)/eco_nets.png openroad -no_splash -exit flow/eco_picture.tcl \
+	  > $(ECO_FLOW_DIR)/logs/eco_picture.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/logs/eco_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/6_final.def \
+	  PICTURE_PNG=$(ECO_FLOW_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl \
+	  > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
