@@ -81,7 +81,7 @@ signoff:
 	  echo "eco: $$target"; \
 	  $(MAKE) $(ECO_CHECK_VARS) $$target || failed="$$failed eco:$$target"; \
 	done; \
-	for target in eco-clock-compare eco-clock-compare-bad eco-equiv eco-equiv-bad; do \
+	for target in eco-clock-compare eco-clock-compare-bad eco-equiv eco-equiv-bad eco-views-equal eco-views-equal-bad; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	wait $$base || failed="$$failed sign-off"; \
@@ -122,13 +122,13 @@ worst-paths:
 	  echo "worst paths, func $$corner:"; cat $(WORST_PATHS)/$$corner.csv; \
 	done
 
-# Power of the sign-off run by group, unit and copy, macro, and the flops
-# that the workload leaves quiet. The same script must fail on a broken
-# instance table.
+# Power of the sign-off run by group, unit and copy, macro, the flops that
+# the workload leaves quiet, and the spare cells. The same script must fail
+# on a broken instance table.
 .PHONY: power-tables power-tables-bad
 
 power-tables:
-	python3 scripts/power_table.py $(SIGNOFF_RUN) --tables group,unit,macro,flops,enables \
+	python3 scripts/power_table.py $(SIGNOFF_RUN) --tables group,unit,macro,flops,enables,spares \
 	  --config $(SIGNOFF_CONFIG) --def $(FLOW_DIR)/6_final.def
 
 power-tables-bad:

@@ -33,11 +33,13 @@ The forced scrub comes twice as often, as the interface document describes
 under Requests that wait for the scrubber. A forced read now comes 512
 cycles after the last one for a tag set and 1,024 cycles for a bank row,
 so under full load it costs one request cycle in 512 (release 1.2: one in
-1,024), and the sustained hit rate stays at least 31.94 bytes per cycle.
-An overdue read is forced only after a busy cycle of its target, so an
-uncontended request is no longer delayed by a forced read at a large scrub
-interval. The one exception is the rewrite cycle of a bank row at intervals
-above 1,020, where a lone hit can take 8 cycles.
+1,024), and the sustained hit rate is about 31.94 bytes per cycle. An
+overdue read is forced only after a busy cycle of its target, so a lone
+request is no longer delayed by a forced read at a large scrub interval.
+Two cases can still take 8 cycles in an idle block at a large interval:
+a lone hit whose bank read falls in the rewrite cycle of an overdue bank
+row (intervals above 1,020), and the second of two hits in a row once a
+target is overdue.
 
 The base layers hold spare cells in clusters over both copies and the
 lockstep band, named ``spare_*``, with every input tied low and every

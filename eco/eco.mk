@@ -161,3 +161,24 @@ eco-pictures: $(ECO_FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.def scripts/placem
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PICTURE_DEF=$(ECO_FLOW_DIR)/6_final.def \
 	  PICTURE_PNG=$(ECO_FLOW_DIR)/6_final.png openroad -no_splash -exit flow/picture.tcl \
 	  > $(ECO_FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/logs/picture.log; exit 1; }
+
+# The ECO's abstract and pin order must be the base's, byte for byte, since
+# a metal-only change keeps every pin and the outline. The comparison must
+# fail on the base's abstract with its clock pin moved (a bad case of the
+# views check).
+.PHONY: eco-views-equal eco-views-equal-bad
+
+eco-views-equal:
+	@for view in tegmine_tl1.lef tegmine_tl1_pins.csv; do \
+	  test -s build/views/$$view && test -s $(ECO_DIR)/views/$$view || { echo "eco-views-equal: $$view is missing"; exit 1; }; \
+	  cmp build/views/$$view $(ECO_DIR)/views/$$view || { echo "eco-views-equal: $$view differs"; exit 1; }; \
+	  echo "eco-views-equal: the ECO's $$view equals the base's"; \
+	done
+
+eco-views-equal-bad:
+	@test -s build/views/bad/moved_clock.lef || { echo "eco-views-equal-bad: run check-views-bad first"; exit 1; }
+	@if cmp -s build/views/tegmine_tl1.lef build/views/bad/moved_clock.lef; then \
+	  echo "eco-views-equal-bad: a moved clock pin compared equal"; exit 1; \
+	else \
+	  echo "eco-views-equal-bad: the comparison failed on a moved clock pin, as it must"; \
+	fi
