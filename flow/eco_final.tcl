@@ -4,6 +4,34 @@ source [file join [file dirname [info script]] corners.tcl]
 read_def $::env(ECO_FINAL_DEF)
 set block [ord::get_db_block]
 
+# Supply pins last, as in the base's database
+# Read from a DEF, the supply pins come first, and the abstract lists its
+# pins in the database's order. They are made again after the signal pins,
+# so that the ECO's abstract equals the base's byte for byte.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set io [$bterm getIoType]
+  set sig [$bterm getSigType]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $sig
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 # Supplies of every cell, the spares that the edit used included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
