@@ -3,7 +3,6 @@
 
 include = "signoff/tegmine_tl1.limits.toml"
 design = "eco/design.json"
-patience = 4
 
 [files]
 synth = "build/eco/synth/tegmine_tl1.v"
