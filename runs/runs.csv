@@ -50,3 +50,12 @@ drc_seed5_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 5,,,,,0,,sig
 drc_seed6_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 6,,,,,0,,signoff --only drc --seed 6 on the release GDS of 4c42d33; passed in 1774 s; 263 of 473 windows with the release run and seeds 1 to 5
 drc_seed7_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 7,,,,,0,,signoff --only drc --seed 7 on the release GDS of 4c42d33; passed in 1908 s; 276 of 473 windows with the release run and seeds 1 to 6
 drc_seed8_4c42d33,runs/09_power_recovery.rst,power 86bff8d,drc seed 8,,,,,0,,signoff --only drc --seed 8 on the release GDS of 4c42d33; passed in 1717 s; 287 of 473 windows with the release run and seeds 1 to 7
+spares_grid_centred,runs/10_release_1_3.rst,release 1.2 RTL,global route,-75.3,-3418.2,8.5,3,,,spares on a centred 20 um grid (887 cells); placement -137.2 ps in the checker's bank 1 write data; not routed in detail
+spares_grid_west,runs/10_release_1_3.rst,release 1.2 RTL,global route,-195.6,,8.6,3,,,grid from each region's west edge (71 clusters); placement -266.3 ps; not routed in detail
+spares_grid_shifted,runs/10_release_1_3.rst,release 1.2 RTL,final,35.3,0,9.6,9,0,9471.9,grid 2 um east and north of centred (76 clusters and 16 strip buffers); placement +63.3 ps; SRAM insertion 307.3 ps at SS over release 1.2's 301.9
+cts_second_pass_three_sources,runs/10_release_1_3.rst,release 1.2 RTL,final,,,,6,0,9565.0,SRAM branches off aim built again from the best of three trunk buffers; flop insertion 335.0 ps and SRAM 317.7 ps at SS
+cts_second_pass,runs/10_release_1_3.rst,release 1.2 RTL,final,38.9,0,9.7,3,0,9496.2,SRAM branches off aim built again from their own trunk buffer; insertion 313.0 ps to flops and 279.6 ps to SRAMs at SS
+scan_enable_resorted,runs/10_release_1_3.rst,release 1.2 RTL,final,30.0,0,4.9,5,0,9614.1,scan enable leaves given new runs of flops after global placement; clock check failed (skew 91.5 ps; insertion 353.5 ps)
+eco_qualifier_behind_forced,runs/10_release_1_3.rst,release 1.3 ECO,eco final,13.7,0,8.7,,0,,on the base of spares_grid_shifted: inverter and NAND2 behind the forced term; flow extraction of the DEF
+eco_spares_by_mean,runs/10_release_1_3.rst,release 1.3 ECO,eco final,-34.2,-654.8,8.7,,0,,on the base of spares_grid_shifted: idle_seen into the terms beside the forced one; spares placed by the mean of all their cells
+eco_spares_by_path,runs/10_release_1_3.rst,release 1.3 ECO,eco final,33.5,0,8.9,,0,9496.4,kept: spares placed by the cells on the paths with least slack (+29.6 ps on the base of spares_grid_shifted); on the final base: 8 spares; 26 pins moved; 29 nets on M1 to M4; flow extraction of the DEF
