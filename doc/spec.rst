@@ -1427,6 +1427,17 @@ clock pins at SS, 71.4 ps of skew at SS and 51.1 ps at FF, 4.00% hold
 buffers and 9.86% SLVT cells, on the same die. The README's table and the
 run record "Power recovery for release 1.2" give the rest.
 
+Release 1.3 keeps every target of release 1.2, and holds its base to
+release 1.2's insertion figures. Its full sign-off runs (the run record
+"Spare cells and a metal-only ECO for release 1.3") read, for the base and
+the ECO alike, setup +58.3 ps at SS and hold +9.0 ps at FF, 90.16 and
+90.13 mW in all, 27.40 and 27.38 mW for the cells; the base's own clock
+check read 313.4 ps of insertion to the flops and 279.9 ps to the SRAM
+clock pins at SS, 60.3 ps of skew at SS and 42.8 ps at FF, with 5.05%
+hold buffers and 3.27% SLVT cells. The ECO's walk steps under full load
+are 1,024 cycles for a bank row and 516 for a tag set, at 31.936 bytes a
+cycle.
+
 Verification
 ------------
 
@@ -1472,8 +1483,32 @@ Release 1.1 added ``test=scrub_force`` to release 1.0's bench as a patch
 The bench holds the sign-off command's limit of twelve runs by running the
 two random seeds in one run (``test=random +seed=1 +seeds=2``), one after
 the other with a reset between, which checks everything the two runs
-checked. The ECO of release 1.3 has a bench of its own, a patch on this one
-(see Release 1.3).
+checked. The ECO of release 1.3 has a bench of its own, a patch on this
+one (``eco/tb.patch``) with the same twelve runs. Its new cases join
+existing runs:
+
+========================= ==========================================================================
+Run                       Cases added for release 1.3
+========================= ==========================================================================
+``test=latency``          a lone hit in an idle block, each from a reset of its own, swept over 13
+                          arrivals around the cycle in which an overdue read would act, for a tag
+                          set at interval 600 and a bank row at interval 2,000; each answers in 7
+                          cycles
+``test=directed``         all 22 miss entries filled with the L2 held, one retired, the other
+                          lines read again: exactly 22 miss requests (the miss tracker's
+                          ``ENTRY_FILL`` compare)
+``test=scrub_force``      the reference model's force periods of 512 and 1,024 cycles and one
+                          qualifier cycle a step, and two phases at interval 0 (a tag set after
+                          reset, a bank row after a walk at interval 1): 2,600 hits back to back
+                          lose no cycle, and once the interval is written to 0xFFFF the first gap
+                          comes exactly 519 or 1,028 cycles later
+========================= ==========================================================================
+
+Each new case failed on a bad copy of the RTL: without the force count's
+hold at interval 0 (the gap came at 11 and 9 cycles), with the old periods
+(step bounds of 1,042 and 530 cycles over 1,033 and 521), without the
+qualifier (8 cycles at three arrivals), and with the ``ENTRY_FILL`` mutant
+planted by hand.
 
 Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two
@@ -1491,7 +1526,17 @@ releases 1.1 and 1.2 left four survivors, which the README lists: the chip
 enable of one data SRAM held at 1, bit 13 of the checker's corrected data
 error counter held at 0, a constant bit of the miss tracker's compare with
 ``ENTRY_FILL``, and the order queue's term of a bank gate's enable held
-at 1. The bench of release 1.3's ECO takes them up (see Release 1.3).
+at 1. On the ECO's patched RTL the bench catches 29 of 30 and 18 of 20,
+with coverage of 100% of lines and 99.39% of branches (the ECO's sign-off
+run of the release 1.3 run record). The ``ENTRY_FILL`` mutant is now
+caught. Three survive, none visible at any port: the data SRAM's chip
+enable held at 1 only adds reads that the read register never loads (the
+wrapper's assertion flags it in RTL simulation, but the mutant runs read
+the RTL without assertions), the bank gate's term held at 1 only opens the
+gate more often, and the checker's counter bit reaches only the half of
+the checker's status word that the comparator masks. The two branches not
+covered are the walk's wrap to position 0: one cannot be reached, since
+position 575 is a bank row, and the other needs a whole walk.
 
 Model checking
 --------------
