@@ -62,7 +62,6 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-floorplan-bad check-clock check-clock-bad check-clock-gate-bad \
   check-cells check-cells-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
   check-views check-views-bad
-ECO_OWN_CHECKS = $(ECO_FLOW_DIR)/reports/scan_chains.rpt $(OWN_CHECKS)
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
@@ -77,7 +76,7 @@ signoff:
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	for target in $(ECO_OWN_CHECKS); do \
+	for target in $(OWN_CHECKS); do \
 	  echo "eco: $$target"; \
 	  $(MAKE) $(ECO_CHECK_VARS) $$target || failed="$$failed eco:$$target"; \
 	done; \

@@ -18,7 +18,7 @@ TECH_LEF = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 eco-sources: $(ECO_SOURCES)
 eco-synth: $(ECO_SYNTH_NETLIST)
-eco-layout: $(ECO_FLOW_DIR)/6_final.gds
+eco-layout: $(ECO_FLOW_DIR)/6_final.gds $(ECO_FLOW_DIR)/reports/scan_chains.rpt
 
 ifndef FLOW_CHECK_ONLY
 
