@@ -284,6 +284,30 @@ The base's placement by region, with the spares in red.
 
 The ECO's nets over the cells around them, main copy and checker.
 
+Release run
+-----------
+
+``make release`` in a clean clone of baa1ef1 built the base and the ECO
+equal to the layouts above, DEF for DEF, and ran both configurations with
+the release bars beside every own check on both layouts::
+
+    SIGNOFF PASS tegmine_tl1: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL tegmine_tl1_metal_eco (not signed off): 28 passed; failed: equiv; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff: failed: eco:build/eco/flow/reports/scan_chains.rpt eco:scan-shift eco:scan-shift-bad eco:sign-off
+
+The release bars allow nothing open, so the ECO's pending equivalence
+points fail there (its record check passed). The ECO's scan shift found no
+chain report, because the rule that copies the base's stands among the
+build rules, which the own checks' settings leave out; with the report
+made by ``make eco-layout`` (ac93d2c) the scan shift passed on the ECO's
+netlist in the same clone, 16 of 16 chains, and its bad case failed on
+chain 5. The other own checks passed on both layouts: floorplan, clock,
+cell share, scan shift (base), four-state, views, each with its bad case,
+and the ECO's clock comparison, equivalence run (EQUIVALENT, and
+NOT-EQUIVALENT against release 1.2's RTL) and abstract comparison. The
+lock check stood not applicable in the clone, which has no lock copy
+beside it.
+
 Not done
 --------
 
@@ -292,3 +316,4 @@ Not done
 * The ECO's equivalence check stays open as above, so the ECO is not
   signed off, and the release bars, which allow nothing open, cannot pass
   for it.
+* The release run has not been repeated on ac93d2c.

@@ -59,3 +59,6 @@ scan_enable_resorted,runs/10_release_1_3.rst,release 1.2 RTL,final,30.0,0,4.9,5,
 eco_qualifier_behind_forced,runs/10_release_1_3.rst,release 1.3 ECO,eco final,13.7,0,8.7,,0,,on the base of spares_grid_shifted: inverter and NAND2 behind the forced term; flow extraction of the DEF
 eco_spares_by_mean,runs/10_release_1_3.rst,release 1.3 ECO,eco final,-34.2,-654.8,8.7,,0,,on the base of spares_grid_shifted: idle_seen into the terms beside the forced one; spares placed by the mean of all their cells
 eco_spares_by_path,runs/10_release_1_3.rst,release 1.3 ECO,eco final,33.5,0,8.9,,0,9496.4,kept: spares placed by the cells on the paths with least slack (+29.6 ps on the base of spares_grid_shifted); on the final base: 8 spares; 26 pins moved; 29 nets on M1 to M4; flow extraction of the DEF
+base_record_d90d451,runs/10_release_1_3.rst,release 1.2 RTL,signoff,58.3,0,9.0,,0,9496.4,full sign-off with --record: SIGNOFF PASS tegmine_tl1 (28 passed); 90.16 mW; DRC on the command's 95 windows
+eco_record_d90d451,runs/10_release_1_3.rst,release 1.3 ECO,signoff,58.3,0,9.0,,0,9496.4,full sign-off with --record: SIGNOFF OPEN tegmine_tl1_metal_eco (27 passed; equiv pending); frozen 0 added/removed/resized/moved; 29 nets; 90.13 mW
+release_baa1ef1,runs/10_release_1_3.rst,release 1.3,signoff,58.3,0,9.0,,0,9496.4,make release in a clean clone: base SIGNOFF PASS (28 passed); ECO SIGNOFF FAIL on equiv alone; ECO scan shift lacked its chain report (fixed in ac93d2c)
