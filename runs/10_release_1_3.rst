@@ -312,7 +312,9 @@ Not done
 --------
 
 * DRC on ``--seed`` draws of the ECO's GDS: the sign-off runs' own sample
-  of 95 of the die's 473 windows passed on both layouts; no seed has run.
+  of 95 of the die's 473 windows passed on both layouts, and seed 1, run
+  alone after the release run on the same GDS, passed in 863 s with 63 new
+  windows, 158 of 473 in all. Three more seeds have not run.
 * The ECO's equivalence check stays open as above, so the ECO is not
   signed off, and the release bars, which allow nothing open, cannot pass
   for it.

@@ -62,3 +62,4 @@ eco_spares_by_path,runs/10_release_1_3.rst,release 1.3 ECO,eco final,33.5,0,8.9,
 base_record_d90d451,runs/10_release_1_3.rst,release 1.2 RTL,signoff,58.3,0,9.0,,0,9496.4,full sign-off with --record: SIGNOFF PASS tegmine_tl1 (28 passed); 90.16 mW; DRC on the command's 95 windows
 eco_record_d90d451,runs/10_release_1_3.rst,release 1.3 ECO,signoff,58.3,0,9.0,,0,9496.4,full sign-off with --record: SIGNOFF OPEN tegmine_tl1_metal_eco (27 passed; equiv pending); frozen 0 added/removed/resized/moved; 29 nets; 90.13 mW
 release_baa1ef1,runs/10_release_1_3.rst,release 1.3,signoff,58.3,0,9.0,,0,9496.4,make release in a clean clone: base SIGNOFF PASS (28 passed); ECO SIGNOFF FAIL on equiv alone; ECO scan shift lacked its chain report (fixed in ac93d2c)
+drc_seed1_eco_d90d451,runs/10_release_1_3.rst,release 1.3 ECO,drc seed 1,,,,,0,,signoff --only drc --seed 1 on the ECO's GDS after the release run; passed in 863 s; 158 of 473 windows with the release run's sample
