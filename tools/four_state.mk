@@ -17,7 +17,7 @@ FOUR_STATE_SIM = timeout $(FOUR_STATE_LIMIT) poppy sim --threads 4 --build-threa
 .PHONY: four-state four-state-netlist four-state-bad
 
 # RTL with the project's macro and clock gate models
-four-state:
+four-state: $(SOURCES)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@echo "four-state simulation, RTL: $(FOUR_STATE_DIR)/rtl.log"
 	@printf '%s\n' $(FOUR_STATE_RTL) $(FOUR_STATE_MODELS) $(FOUR_STATE_BENCH) > $(FOUR_STATE_DIR)/rtl.f
@@ -55,10 +55,10 @@ four-state-netlist:
 
 # The bench must fail, on resp_valid, when the response register loses its reset. The copy
 # must differ from the RTL in that line and its added first line alone.
-FOUR_STATE_BAD_RTL := rtl/tl1_response.sv
+FOUR_STATE_BAD_RTL ?= $(SOURCE_DIR)/rtl/tl1_response.sv
 FOUR_STATE_BAD_COPY := tests/cases/four_state_bad/tl1_response.sv
 
-four-state-bad:
+four-state-bad: $(SOURCES)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@test "$$(diff $(FOUR_STATE_BAD_RTL) $(FOUR_STATE_BAD_COPY) | grep -c '^[<>]')" = 2 \
 	  && diff $(FOUR_STATE_BAD_RTL) $(FOUR_STATE_BAD_COPY) | grep -q "^< *resp_valid <= 1'b0;" \
