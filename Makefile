@@ -13,7 +13,7 @@ PLACED_DEF ?= $(FLOW_DIR)/4_place.def
 -include model/model.mk
 -include flow/flow.mk
 -include flow/views.mk
--include eco/eco.mk
+-include patches/patches.mk
 -include tools/tools.mk
 -include tools/scan_shift.mk
 -include tools/four_state.mk
@@ -29,20 +29,19 @@ equiv: $(EQUIV_PLACED)
 # Synthesized netlist against the RTL
 equiv-synth: $(EQUIV_SYNTH)
 
-bench:
+bench: $(SOURCES)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
 
 # Constraints and taps on the placed layout
 early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
-# Checks of every landing, the ECO's patched bench among them
+# Checks of every landing
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
+	$(MAKE) sources
 	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/ci/function
-	$(MAKE) eco-sources
-	signoff run -j 4 $(ECO_CONFIG) --only design,bench --out build/ci/eco_bench
 	$(MAKE) four-state four-state-bad
 	$(MAKE) synth
 	$(MAKE) place
@@ -50,14 +49,12 @@ ci:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/ci/early
 	$(MAKE) check-floorplan check-floorplan-bad
 
-# Every level from a clean checkout to GDS: the base with its spare cells,
-# and the metal-only ECO of release 1.3 on its final database. Then both
-# sign-off runs, side by side, and the project's own checks on both
-# layouts, the hand-off views among them, with the ECO's clock sinks
-# compared with the base's. Each runs even when one before it failed, and
-# the target fails if any did. SIGNOFF_FLAGS can add --record, or --release
-# for the release bars (make release), which compare with the record and
-# so can't write it.
+# Every level from a clean checkout to GDS, then the sign-off run and,
+# beside it, the project's own checks on the layout, the hand-off views
+# among them. Each runs even when one before it failed, and the target
+# fails if any did. SIGNOFF_FLAGS can add --record, or --release for the
+# release bars (make release), which compare with the record and so can't
+# write it.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan check-floorplan-bad check-clock check-clock-bad check-clock-gate-bad \
   check-cells check-cells-bad scan-shift scan-shift-bad four-state four-state-netlist four-state-bad \
@@ -65,44 +62,31 @@ OWN_CHECKS = check-floorplan check-floorplan-bad check-clock check-clock-bad che
 SIGNOFF_LOGS = build/signoff/logs
 
 signoff:
+	$(MAKE) sources
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) eco-sources eco-synth
-	$(MAKE) eco-layout
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	signoff run -j 4 $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/tegmine_tl1.log 2>&1 & base=$$!; \
-	signoff run -j 4 $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/tegmine_tl1_metal_eco.log 2>&1 & eco=$$!; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
-	done; \
-	for target in $(OWN_CHECKS); do \
-	  echo "eco: $$target"; \
-	  $(MAKE) $(ECO_CHECK_VARS) $$target || failed="$$failed eco:$$target"; \
-	done; \
-	for target in eco-clock-compare eco-clock-compare-bad eco-equiv eco-equiv-bad eco-views-equal eco-views-equal-bad; do \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	wait $$base || failed="$$failed sign-off"; \
 	cat $(SIGNOFF_LOGS)/tegmine_tl1.log; \
-	wait $$eco || failed="$$failed eco:sign-off"; \
-	cat $(SIGNOFF_LOGS)/tegmine_tl1_metal_eco.log; \
 	$(MAKE) worst-paths || failed="$$failed worst-paths"; \
-	$(MAKE) $(ECO_CHECK_VARS) worst-paths || failed="$$failed eco:worst-paths"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: both sign-off runs and every own check passed"
+	echo "make signoff: the sign-off run and every own check passed"
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # The record that release runs compare with must come from a run of its
-# own. This one renews the recorded figures of both configurations on the
-# layouts already built, with the checks that give them.
+# own. This one renews the recorded figures on the layout already built,
+# with the checks that give them.
 RECORD_CHECKS = design,bench,size,placement,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 
 record:
 	signoff run -j 4 $(SIGNOFF_CONFIG) --record --only $(RECORD_CHECKS) --out build/signoff/record
-	signoff run -j 4 $(ECO_CONFIG) --record --only $(RECORD_CHECKS),frozen --out build/signoff/record_eco
 
 # Five worst setup paths at SS and hold paths at FF of the sign-off run,
 # timed again with its layout and parasitics so that wire delay shows

@@ -51,20 +51,21 @@ reason = "scan flops replace the plain ones after floorplan and the chains are s
 # listed here, and the floorplan check counts and judges them.
 
 # Longest time between two steps of the scrub walk under full load, at the
-# specification's bounds (Forced scrub, Cost and bound): 2,048 cycles of
-# force count, 4 from read to step, and the cycles that fill beats or
-# completions take
+# specification's bounds (Forced scrub, Cost and bound): 1,024 cycles of
+# force count for a bank row and 512 for a tag set, the 52 and 51 cycles
+# that fill beats, completions and an invalidation take, and one cycle of
+# the qualifier
 [[goal]]
 figure = "bench_scrub_bank_step_cycles"
-max = 2100
+max = 1077
 
 [[goal]]
 figure = "bench_scrub_copy_step_cycles"
-max = 2100
+max = 1077
 
 [[goal]]
 figure = "bench_scrub_tag_step_cycles"
-max = 1075
+max = 564
 
 # Power on the sustained hit workload (Power): 20% below release 1.1's
 # 121.99 mW, and the cells' own power, without the macros, 15% below its
