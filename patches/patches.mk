@@ -12,16 +12,15 @@ SOURCE_RTL_SUM := $(SOURCE_DIR)/rtl.sum
 sources: $(SOURCES)
 
 $(SOURCES): $(wildcard $(SOURCE_PATCHES)) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
-	@rm -rf $(SOURCE_DIR).new
-	@mkdir -p $(SOURCE_DIR).new $(SOURCE_DIR)
-	@cp -r rtl tb $(SOURCE_DIR).new/
-	@for patch in $(SOURCE_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -p1 -d $(SOURCE_DIR).new < $$patch || { echo "sources: $$patch does not apply"; exit 1; }; \
-	done
-	@for tree in rtl tb; do \
-	  rsync -rc --delete $(SOURCE_DIR).new/$$tree/ $(SOURCE_DIR)/$$tree/; \
-	done
-	@rm -rf $(SOURCE_DIR).new
+	@mkdir -p $(SOURCE_DIR)
+	@work=$$(mktemp -d $(SOURCE_DIR).XXXXXX) && cp -r rtl tb $$work/ && \
+	for patch in $(SOURCE_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $$work < $$patch || { echo "sources: $$patch does not apply"; rm -rf $$work; exit 1; }; \
+	done && \
+	for tree in rtl tb; do \
+	  rsync -rc --delete $$work/$$tree/ $(SOURCE_DIR)/$$tree/ || { rm -rf $$work; exit 1; }; \
+	done && \
+	rm -rf $$work
 	@touch $@
 	@echo "sources: $(SOURCE_PATCHES) applied under $(SOURCE_DIR)"
 
