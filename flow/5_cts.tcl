@@ -281,14 +281,12 @@ dict for {group arrivals} $group_arrivals {
 # launching registers, gated read registers among them, stand 20 to 50 ps
 # later than the block's mean, so they are clocked with their bank and
 # their inputs get hold buffers instead.
-# Branches from the trunk leave the register tree as it was built: leaves
-# hung on its lower levels slowed the registers below them by up to 70 ps
-# on the global routes. Each branch starts at the nearest trunk buffer that
-# is early enough, and one to four stages of buffers, evenly spaced towards
-# the pin, with three sizes for the last, are tried on the timer. The
-# branch that brings the pin nearest its aim stays. A gate's delay comes out
-# of the branch ahead of it, so a gated sink needs a trunk buffer that much
-# earlier.
+# The branches leave the register tree as it was built: leaves hung on its
+# lower levels slowed the registers below them by up to 70 ps on the global
+# routes. Each branch starts at the SRAM root below, and one to four stages
+# of buffers, evenly spaced towards the pin, with three sizes for the last,
+# are tried on the timer. The branch that brings the pin nearest its aim
+# stays. A gate's delay comes out of the branch ahead of it.
 set sram_offsets {fakeregfile_64x64 40.0 fakeram_256x128 0.0 fakeram7_256x32 0.0}
 set stem_cell [$db findMaster BUFx12_ASAP7_75t_L]
 set leaf_cells [lmap name {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {$db findMaster $name}]
@@ -298,13 +296,34 @@ proc sram_target {macro} {
   set mean [dict get $group_means [[$macro getGroup] getName]]
   return [expr {$mean - [dict get $sram_offsets [[$macro getMaster] getName]]}]
 }
-set trunk_drivers {}
-foreach net $trunk_nets {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend trunk_drivers [$driver getInst]
+
+# SRAM root
+# Branches hung on the register trunk loaded its nets, up to seven on one,
+# and slowed every register below them: the bank word registers under the
+# two bank channels' trunk nets came 40 ps after the block's mean at SS,
+# while the region with no branch came earliest. So every SRAM branch starts
+# at a root buffer of its own on the clock port's net, beside the register
+# tree's root.
+set register_root ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [lsearch -exact $tree [$iterm getInst]] >= 0} {
+    set register_root [$iterm getInst]
   }
 }
+if {$register_root eq ""} {
+  error "no tree buffer on the clock port's net"
+}
+set sram_root [odb::dbInst_create $block $stem_cell clkbuf_sram_root]
+lassign [$register_root getLocation] x y
+$sram_root setLocation [expr {$x + [[$register_root getMaster] getWidth]}] $y
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect $clock_net
+set sram_root_net [odb::dbNet_create $block clknet_sram_root]
+$sram_root_net setSigType CLOCK
+[$sram_root findITerm Y] connect $sram_root_net
+assign_ndr -ndr clock_trunk -net [$sram_root_net getName]
+set branch_sources [list $sram_root]
+estimate_parasitics -placement
 
 # One branch: stages buffers from the source towards the pin, the last of
 # them the leaf; returns the buffers, first to last
@@ -339,14 +358,14 @@ proc remove_branch {cells} {
   }
 }
 
-# Trunk buffers early enough for a sink, nearest first
+# Branch sources early enough for a sink, nearest first
 proc early_sources {sink pin} {
-  global trunk_drivers gate_lead
+  global branch_sources gate_lead
   set box [$sink getBBox]
   set lead [expr {$sink eq $pin ? 45.0 : 45.0 + $gate_lead}]
   set target [sram_target [$pin getInst]]
   set sources {}
-  foreach inst $trunk_drivers {
+  foreach inst $branch_sources {
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {[arrival [$inst getName]/Y] < $target - $lead} {
@@ -354,7 +373,7 @@ proc early_sources {sink pin} {
     }
   }
   if {![llength $sources]} {
-    error "no trunk buffer early enough for [pin_name $pin]"
+    error "no branch source early enough for [pin_name $pin]"
   }
   return [lmap entry [lsort -integer -index 1 $sources] {lindex $entry 0}]
 }
@@ -403,12 +422,10 @@ foreach {sink pin} $sram_sinks {
 }
 
 # Second pass
-# Each branch was judged with the branches after it still missing, and the
-# branches from one trunk buffer load it together: a checker data macro
-# ended 27 ps late, 307 ps from the clock port. Once all hang, a pin that
-# is more than 10 ps off its aim gets its branch again from the same trunk
-# buffer, judged with the others in place. Moving such a branch to another
-# trunk buffer instead slowed the registers under that buffer by 20 ps.
+# Each branch was judged with the branches after it still missing, and all
+# of them load the SRAM root's net together. Once all hang, a pin that is
+# more than 10 ps off its aim gets its branch again, judged with the others
+# in place.
 estimate_parasitics -placement
 foreach entry $hung {
   lassign $entry sink pin name leaf
@@ -429,7 +446,7 @@ foreach entry $hung {
   puts [format "SRAM branch of %s built again: %.1f ps from its aim" [pin_name $pin] \
     [expr {[arrival [pin_name $pin]] - [sram_target [$pin getInst]]}]]
 }
-group_clock_cells [concat {*}[dict values $branches]]
+group_clock_cells [concat $sram_root {*}[dict values $branches]]
 detailed_placement
 estimate_parasitics -placement
 

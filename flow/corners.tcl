@@ -14,10 +14,12 @@ rename read_liberty {}
 rename read_liberty_corner read_liberty
 
 # Shift paths
-# The functional constraints hold scan_en at 0, which leaves every scan input
-# untimed. Hold is therefore repaired and reported twice, with scan_en held
-# at 1 as the scan shift constraints hold it, then at 0. Setup in shift mode
-# has ten times the period and is not repaired here.
+# With scan_en held at 0, as the functional constraints hold it, the timer
+# still checks setup and hold at every scan input. Held at 1, as the scan
+# shift constraints hold it, scan_en makes the clock gates pass no edge in
+# the timer, which leaves the flops behind them untimed in that state. Hold
+# is repaired and reported in both states, scan_en at 1 first. Setup in
+# shift mode has ten times the period and is not repaired here.
 proc repair_hold {margin} {
   foreach shift {1 0} {
     set_case_analysis $shift [get_ports scan_en]

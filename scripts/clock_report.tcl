@@ -144,9 +144,9 @@ proc clock_path {iterm} {
 }
 
 # Arrival of a clock pin, midway and late
-# An arrival counts midway between its early and late edge, as the port
-# budgets count it, so that the derates of the tree do not pass for skew.
-# Insertion is the late edge.
+# The midway arrival, between the early and late edge, is the one that the
+# port budgets count and the SRAM offsets below use. Insertion is the late
+# edge.
 proc arrival {pin} {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -158,6 +158,7 @@ proc arrival {pin} {
 
 # Flop clock pins, gated and free
 set flops {}
+set flop_pins {}
 set gated_flops {}
 set free_flops {}
 set flop_gates {}
@@ -169,6 +170,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set entry [list [get_full_name $pin] {*}[arrival $pin]]
   lappend flops $entry
+  lappend flop_pins $pin
   lassign [clock_path [$inst findITerm [get_property $pin lib_pin_name]]] status gates
   if {$status ne "port"} {
     error "clock of [get_full_name $pin]: $gates"
@@ -244,6 +246,130 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Skew with the derates in
+# For two flops the skew is the late arrival of one less the early arrival
+# of the other, less the late-early spread at the last pin their clock paths
+# share (common path pessimism removal). The tree is walked up from every
+# flop through the drivers of its clock nets, each driver pin keyed with the
+# edge it passes for a rising edge at the flop.
+proc clock_driver {pin} {
+  global clock_ports
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    error "[get_full_name $pin] is not connected"
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_full_name $port] in $clock_ports} {
+      return port
+    }
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    error "net [get_full_name $net] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
+}
+
+proc edge_arrival {pin edge} {
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+    error "[get_full_name $pin] has no $edge clock arrival"
+  }
+  return [list $late $early]
+}
+
+set inverting {}
+array set node_up {}
+array set node_late {}
+array set node_early {}
+set node_late(port) 0.0
+set node_early(port) 0.0
+proc climb {driver edge} {
+  global inverting node_up node_late node_early
+  set key "[get_full_name $driver] $edge"
+  if {[info exists node_up($key)]} {
+    return $key
+  }
+  lassign [edge_arrival $driver $edge] node_late($key) node_early($key)
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} {
+    set input [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set input_edge $edge
+  } else {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      error "$master [get_full_name $cell] on the clock path has [llength $input] inputs"
+    }
+    if {![dict exists $inverting $master]} {
+      dict set inverting $master [get_property [get_lib_cells -of_objects $cell] is_inverter]
+    }
+    set input_edge [expr {[dict get $inverting $master] ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
+  }
+  set up [clock_driver $input]
+  set node_up($key) [expr {$up eq "port" ? "port" : [climb $up $input_edge]}]
+  return $key
+}
+
+array set child_late {}
+array set child_early {}
+array set node_children {}
+foreach pin $flop_pins entry $flops {
+  lassign [edge_arrival $pin rise] late early
+  set child [lindex $entry 0]
+  set driver [clock_driver $pin]
+  set node [expr {$driver eq "port" ? "port" : [climb $driver rise]}]
+  while {1} {
+    set index "$node|$child"
+    if {![info exists child_late($index)]} {
+      lappend node_children($node) $child
+      set child_late($index) [list $late [lindex $entry 0]]
+      set child_early($index) [list $early [lindex $entry 0]]
+    } else {
+      if {$late > [lindex $child_late($index) 0]} {
+        set child_late($index) [list $late [lindex $entry 0]]
+      }
+      if {$early < [lindex $child_early($index) 0]} {
+        set child_early($index) [list $early [lindex $entry 0]]
+      }
+    }
+    if {$node eq "port"} {
+      break
+    }
+    set child $node
+    set node $node_up($node)
+  }
+}
+
+set skew -1e9
+set skew_pair {}
+foreach node [array names node_children] {
+  set children $node_children($node)
+  if {[llength $children] < 2} {
+    continue
+  }
+  set by_late [lsort -real -decreasing -index 1 [lmap child $children {list $child [lindex $child_late($node|$child) 0]}]]
+  set by_early [lsort -real -increasing -index 1 [lmap child $children {list $child [lindex $child_early($node|$child) 0]}]]
+  set credit [expr {$node_late($node) - $node_early($node)}]
+  foreach late_entry [lrange $by_late 0 1] {
+    foreach early_entry [lrange $by_early 0 1] {
+      if {[lindex $late_entry 0] eq [lindex $early_entry 0]} {
+        continue
+      }
+      set value [expr {[lindex $late_entry 1] - [lindex $early_entry 1] - $credit}]
+      if {$value > $skew} {
+        set skew $value
+        set skew_pair [list [lindex $child_late($node|[lindex $late_entry 0]) 1] [lindex $late_entry 1] \
+          [lindex $child_early($node|[lindex $early_entry 0]) 1] [lindex $early_entry 1] [lindex $node 0] $credit]
+      }
+    }
+  }
+}
+if {![llength $skew_pair]} {
+  error "no two flops found below one clock pin"
+}
+
 proc extreme {entries index order} {
   return [lindex [lsort -real -$order -index $index $entries] 0]
 }
@@ -252,7 +378,7 @@ proc mean {values} {
 }
 set earliest [extreme $flops 1 increasing]
 set latest [extreme $flops 1 decreasing]
-set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+set midpoint_skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 set mean [mean [lmap entry $flops {lindex $entry 1}]]
 set flop_insertion [extreme $flops 2 decreasing]
 set sram_insertion [extreme $srams 2 decreasing]
@@ -264,7 +390,8 @@ set stream [open $::env(CLOCK_REPORT) w]
 puts $stream "corner $corner"
 puts $stream [format "flop_clock_pins %d" [llength $flops]]
 puts $stream [format "sram_clock_pins %d" [llength $srams]]
-puts $stream [format "flop_skew_ps %.1f (%s %.1f to %s %.1f)" $skew [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+puts $stream [format "flop_skew_ps %.1f (late %s %.1f, early %s %.1f, common %s credit %.1f)" $skew {*}$skew_pair]
+puts $stream [format "flop_midpoint_spread_ps %.1f (%s %.1f to %s %.1f)" $midpoint_skew [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
 puts $stream [format "flop_mean_arrival_ps %.1f" $mean]
 puts $stream [format "flop_insertion_ps %.1f (%s)" [lindex $flop_insertion 2] [lindex $flop_insertion 0]]
 puts $stream [format "sram_insertion_ps %.1f (%s)" [lindex $sram_insertion 2] [lindex $sram_insertion 0]]
@@ -282,7 +409,7 @@ foreach {kind entries} [list gated $gated_flops free $free_flops] {
   set first [extreme $entries 1 increasing]
   set last [extreme $entries 1 decreasing]
   puts $stream [format "%s_flop_mean_arrival_ps %.1f" $kind [mean [lmap entry $entries {lindex $entry 1}]]]
-  puts $stream [format "%s_flop_skew_ps %.1f (%s %.1f to %s %.1f)" $kind [expr {[lindex $last 1] - [lindex $first 1]}] \
+  puts $stream [format "%s_flop_midpoint_spread_ps %.1f (%s %.1f to %s %.1f)" $kind [expr {[lindex $last 1] - [lindex $first 1]}] \
     [lindex $first 0] [lindex $first 1] [lindex $last 0] [lindex $last 1]]
 }
 
