@@ -65,10 +65,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# sustained hit workload, uncontended hit latency, mismatch flag
+# sustained hit workload (the requirements' 32 bytes a cycle), uncontended
+# hit latency, mismatch flag
 [[goal]]
 figure = "bench_hit_bytes_per_cycle"
-min = 31.9
+min = 32.0
 
 [[goal]]
 figure = "bench_hit_latency_cycles"
