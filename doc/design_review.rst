@@ -123,8 +123,11 @@ test on the RTL. Runs that have not been made say so.
      - The comparator injection test leaves the mismatch flag set until
        reset, so a real mismatch after the test is never reported.
      - serious
-     - A write of the comparator injection register re-arms the flag once the
-       previous report has been accepted.
+     - A write of the comparator injection register re-arms the flag,
+       provided no level 3 report is waiting, and its injected mismatch is
+       reported. The flag re-arms again once that report is accepted, unless
+       a real mismatch came while it waited, which is reported next instead
+       (L7).
      - bench run ``test=lockstep`` (an injection on every group but the miss
        payload, 100 cycles apart without a reset, each flagged within 3
        cycles) printed ``FIGURE mismatch_flag_cycles 2``
@@ -496,12 +499,11 @@ spares, and the size of the netlist edit.
      - serious
      - A forced read acts only when its target was busy in the previous
        cycle (``idle_seen`` low). After a free cycle it waits for the
-       interval. The hold in the rewrite cycle is unchanged, and the
-       full-load bounds gain at most one cycle. The specification's Known
-       weaknesses list what the qualifier leaves: the rewrite cycle, and
-       the second of two hits in a row, which a probe of the ECO's RTL
-       answered in 8 cycles.
-     - the ECO bench's case of a lone request at a large interval in the
+       interval. The full-load bounds gain at most one cycle. Only a read
+       that started forced holds the rewrite cycle (M6). The second of two
+       hits in a row can still meet the forced read, which is contention
+       and is listed in the specification's Known weaknesses.
+     - the bench's case of a lone request at a large interval in the
        forced read's cycle, answered in 7 cycles, and the full-load scrub
        bounds of ``test=scrub_force``
    * - M4
@@ -547,3 +549,54 @@ The review also left these lesser notes, each taken into the plan:
   ``overdue``, and the equivalence check proves it. Release 1.1's patch
   generator copied fan-in cones as new cells, which a metal-only change
   forbids.
+
+Repairs of release 1.4
+----------------------
+
+Two defects of release 1.3's design are repaired in release 1.4's RTL.
+Their entries continue the classes above, and the specification describes
+the build (Release 1.4). The bench cases that cover them are named by what
+they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - L7
+     - The safety island holds ``fault_ready`` low while the report of a
+       comparator injection waits, and an uncorrectable error in one copy
+       makes the copies part in that time. The real mismatch meets the
+       used flag and is dropped, and when the injected report is accepted
+       the flag re-arms with nothing reported. A real fault found during
+       the comparator test is never reported.
+     - serious
+     - The fault reporter keeps every real mismatch that the comparator
+       finds while the injected report waits, ORs their groups, and
+       presents them as the next level 3 report right after the injected
+       report is accepted, ahead of any other waiting report. That report
+       uses the flag. A second injection's own mismatch in that time is
+       dropped, as it meets a waiting level 3 report, and so is a real
+       mismatch in that same cycle (the specification's Known weaknesses).
+     - the lockstep run (bench case: a real mismatch while an injected
+       report waits)
+   * - M6
+     - Scrub interval 2,000 in an idle block. A bank row falls overdue
+       1,024 cycles after the last read, and the qualifier of M3 makes its
+       read wait for the interval and start as an ordinary read. The row is
+       still overdue, so the read holds both banks in its rewrite cycle, and
+       a lone hit whose bank read falls in that cycle is answered in 8
+       cycles. Any interval above 1,020 has the case.
+     - serious
+     - Only a read that started forced (its target busy in the cycle
+       before, with the row overdue) holds the banks in its rewrite cycle.
+       That needs a register in each copy's scrubber, and the base has no
+       spare flop, so release 1.4 is laid out anew from synthesis. An
+       ordinary read of an overdue row whose rewrite cycle meets a request
+       is read again, and forced if its target was busy.
+     - the latency or scrub_force run (bench case: a lone hit in the
+       rewrite cycle of an ordinary read of an overdue row)

@@ -7,9 +7,12 @@ These notes are for whoever places it, routes to it and times it. What the
 block does at its ports is in the interface document, and how it is built
 is in the specification.
 
+Release 1.4 is the delivered block. It is release 1.3's RTL with two
+repairs, laid out anew from synthesis with the spare cells in its base
+layers, on release 1.3's outline and pins.
+
 Release 1.3 is release 1.2's block with spare cells in its base layers,
 and with the scrub force periods halved by a metal-only ECO on that base.
-The delivered block is the ECO.
 
 Release 1.2 is built in a clean clone of 4c42d33 (``make release``, tag
 ``v1.2`` on the commit that records the run), a new build from RTL on
@@ -21,6 +24,31 @@ comes from release 1.2's build unless it says otherwise.
 Release 1.1 is commit ea30a92 (tag ``v1.1``): release 1.0 (commit
 c0ae4c0) with the forced scrub added as an ECO on release 1.0's routed
 layout. Both stay buildable from their commits.
+
+Changes from release 1.3 to 1.4
+-------------------------------
+
+The ports, outline and pins are release 1.3's. Two things differ at the
+ports.
+
+* A lone request is answered in 7 cycles at every scrub interval. Only a
+  scrub read that started forced holds the banks in its rewrite cycle, so
+  the 8-cycle case of release 1.3 at bank intervals above 1,020 is gone.
+  The second of two hits in a row can still take 8 cycles once a target is
+  overdue in an idle block at a large interval (interface, Requests that
+  wait for the scrubber).
+* A real mismatch that the comparator finds while the report of a
+  comparator injection waits for ``fault_ready`` is kept and reported at
+  level 3 right after that report is accepted (interface, Fault reports).
+  Release 1.3 dropped it. The safety island must therefore treat a level 3
+  report that no injection of its own caused as a real fault, even right
+  after an injected one.
+
+The cost of the forced scrub under full load, its bounds and the walk are
+those of release 1.3. The netlist, SPEF, timing models, hand-off SDCs, GDS
+and scan chains come from the new layout, so the clock latency, the
+constraints' reference pin and the chain lengths are those of release
+1.4's own build.
 
 Changes from release 1.2 to 1.3
 -------------------------------
@@ -35,7 +63,8 @@ cycles after the last one for a tag set and 1,024 cycles for a bank row,
 so under full load it costs one request cycle in 512 (release 1.2: one in
 1,024), and the sustained hit rate is about 31.94 bytes per cycle. An
 overdue read is forced only after a busy cycle of its target, so a lone
-request is no longer delayed by a forced read at a large scrub interval.
+request is no longer delayed by a forced read at a large scrub interval
+(release 1.2: above 1,020 for a tag set and 2,044 for a bank row).
 Two cases can still take 8 cycles in an idle block at a large interval:
 a lone hit whose bank read falls in the rewrite cycle of an overdue bank
 row (intervals above 1,020), and the second of two hits in a row once a

@@ -111,8 +111,8 @@ A read that hits, with no other request in the block, no fill beat or tag
 write in the cycles before it and ``resp_ready`` high, is answered with ``resp_valid`` high seven cycles after its request
 transfer: if the request transfers at rising edge ``n``, ``resp_valid`` is
 first sampled high at edge ``n + 7``. This is the hit latency (the
-specification's limit is 7 cycles). The scrubber's one exception to this
-is listed under Requests that wait for the scrubber. With a request in every
+specification's limit is 7 cycles), and it holds at every scrub interval.
+With a request in every
 cycle and ``resp_ready`` held high, hits are answered one per cycle, which
 is 32 bytes per cycle, less the cycles that forced scrub reads take.
 
@@ -149,7 +149,9 @@ Responses and back-pressure
 
 ``resp_ready`` may be held low for any number of cycles. The block then
 stops taking requests once its response FIFO, order queue and pipeline are
-full, and loses nothing. ``miss_ready`` may also be held low for any number
+full, and loses nothing. From an empty block with ``resp_ready`` held low,
+2 x ``MISS_ENTRIES`` + 12 hits are taken before ``req_ready`` falls (56 at
+22 entries, 28 at 8). ``miss_ready`` may also be held low for any number
 of cycles; the miss request waits, later misses wait behind it, and hits
 keep flowing until a response behind a waiting miss blocks the queue.
 ``fault_ready`` may be held low for any number of cycles; see Fault reports.
@@ -172,8 +174,10 @@ Num  Name                   Reset   Fields
 4    comparator injection   --      see below; the write itself is the action
 ==== ====================== ======= =====================================================
 
-The fault mask removes reports of the masked levels before they are queued;
-the status counters still count them. A lockstep mismatch cannot be masked.
+The fault mask removes events of the masked levels before they are
+queued, and the status counters still count them. The mask acts on
+arriving events only, so a loss report is never masked. A lockstep mismatch
+cannot be masked.
 
 Error injection (registers 2 and 3) arms an XOR mask that is applied once,
 to the codeword of the next write of that kind, in the copies that the
@@ -192,8 +196,10 @@ Bits      Data error injection (register 2)
 6 to 0    first bit of the 72-bit word codeword
 ========= ==========================================================================
 
-A bit number above 71 flips nothing. The mask is applied to the next fill
-beat written into a data bank of the selected copy. The word written is then wrong in the SRAM and its error
+A bit number above 71 flips nothing. Naming the same bit twice flips it
+once, because the masks of the two bit numbers are ORed. The mask is
+applied to the next fill beat written into a data bank of the selected
+copy. The word written is then wrong in the SRAM and its error
 shows on the next read or scrub of that word.
 
 ========= ==========================================================================
@@ -207,9 +213,10 @@ Bits      Tag error injection (register 3)
 4 to 0    first bit of the 32-bit way codeword
 ========= ==========================================================================
 
-A bit number above 31 flips nothing. The mask is applied to the next tag
-write of the selected copy that is caused by
-a request: the allocation write at a miss, or the completion write when the
+A bit number above 31 flips nothing. Naming the same bit twice flips it
+once, because the masks of the two bit numbers are ORed. The mask is
+applied to the next tag write of the selected copy that is caused by a
+request: the allocation write at a miss, or the completion write when the
 second beat of a fill lands. Writes by the initialization and by the
 scrubber are not affected.
 
@@ -226,9 +233,10 @@ in the table below; the bit number is taken modulo the group's width). The compa
 cycle in which the checker presents the response to this same write, and
 the inverted bit counts as a difference in that cycle whether or not the
 group's payload is compared then, so a mismatch is seen whatever the
-traffic. If a second injection write is accepted before the checker
-presents the first one's response, the second target replaces the first.
-Group 7 inverts nothing.
+traffic. If a second injection write transfers no later than the edge at
+which the first write's response is first sampled with ``resp_valid`` high,
+the second target replaces the first. A second write that transfers one
+edge later does not. Group 7 inverts nothing.
 
 ===== ================= ===== ===================================================
 Group Name              Width Compared bits, in order from bit 0
@@ -245,10 +253,9 @@ Group Name              Width Compared bits, in order from bit 0
 The status-read flag and the injection-write flag mark a response that
 answers a status read or a comparator injection write; they are internal to
 the block and compared like the port signals. The same write also
-re-arms the mismatch flag, provided no level 3 report is waiting, and the
-flag is re-armed again once the report of the injected mismatch has been
-accepted. The test can therefore be repeated without a reset, and a real
-mismatch after the test is still reported.
+re-arms the mismatch flag, as described under Fault reports, so the test
+can be repeated without a reset, and a real mismatch during or after the
+test is still reported, with the one exception given there.
 
 Status read
 -----------
@@ -299,16 +306,24 @@ bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
   level 1.
 * A double-bit error in data returns the word as read, is reported at
   level 2, and invalidates the line, so the next read of it misses and
-  refetches it. One invalidation can wait at a time; a second one raised
+  refetches it. One invalidation can wait at a time. A second one raised
   while it waits is dropped (the error is still reported), and that line
-  stays valid.
-* The scrubber reads one word once every scrub interval of free cycles of
-  its next target (an interval of 1 reads in every free cycle), walking
-  every tag set and then every bank row. A tag set is free when no other
-  tag operation takes the lookup pipeline; a bank row is free when no fill
-  writes that bank and no read goes to either bank. It rewrites a row in
-  which it found an error, unless a fill or tag write reached it after the
-  scrub read, in which case the rewrite is dropped.
+  stays valid. A scrub read that finds an uncorrectable data word reports
+  it at level 2 and leaves the line valid, and the next request read of the
+  word invalidates the line.
+* The scrubber walks every tag set and then every bank row, one word a
+  step, and after a reset the walk starts at tag set 0. After each read it
+  spends three cycles in its read and check states, and from the fourth
+  cycle on it counts the free cycles of its next target. It reads once the
+  count reaches the scrub interval, so in an idle block a step takes the
+  interval plus three cycles. At an interval of 1 it reads every fourth
+  cycle (10 tag sets in 40 cycles, a walk in 2,304 cycles), and at the reset
+  interval of 256 a walk takes 576 x 259 = 149,184 cycles. A tag set is
+  free when no other tag operation takes the lookup pipeline, and a bank
+  row is free when no fill writes that bank and no read goes to either
+  bank. It rewrites a row in which it found an error, unless a fill or tag
+  write reached it after the scrub read, in which case the rewrite is
+  dropped.
 * A scrub read that has not come within 512 cycles of the last one (tag
   set) or 1,024 cycles (bank row) is overdue, whatever the interval, as
   long as the interval is not 0. An overdue read is forced only in a cycle
@@ -318,7 +333,7 @@ bits). Data is protected by SEC-DED per 64-bit word (8 check bits).
   therefore sets nothing: the walk advances one tag set per 512 cycles and
   one bank row per 1,024 cycles, plus any cycles that fills take, and a
   whole walk takes about 557,000 cycles. Under lighter load the interval
-  acts as before and the forced read comes only when the free cycles run
+  sets the pace, and the forced read comes only when the free cycles run
   short. A forced read delays requests and responses as described under
   Requests that wait for the scrubber.
 
@@ -382,6 +397,20 @@ any other waiting report. Later
 mismatches are not reported until a reset or a re-arm by a comparator
 injection write.
 
+A comparator injection write re-arms the flag provided no level 3 report is
+waiting, and its injected mismatch is then reported. A mismatch that the
+comparator finds in the same cycle as the injected bit shows in that
+report's syndrome. Say the injected report is first sampled with
+``fault_valid`` high at edge i and transfers at edge t. A real mismatch
+whose own report would be first sampled at an edge from i + 1 to t + 1 is
+kept. The groups of every kept mismatch are ORed into one level 3 report,
+which is first sampled at edge t + 1, ahead of any other waiting report (a
+report that the injected one displaced comes after it). That report uses
+the flag. If nothing was kept, the flag is re-armed at edge t, and the next
+mismatch is reported as usual. A second injection's own mismatch while the
+injected report waits is dropped, because it meets a waiting level 3
+report, and a real mismatch found in that same cycle is dropped with it.
+
 Reset
 -----
 
@@ -442,6 +471,9 @@ the outcome is as follows.
 * Several error events in one cycle: they are queued uncorrectable first,
   then data before tag, by the rule under Fault reports.
 * A mismatch while an error report waits: the mismatch is reported first.
+* A real mismatch while an injected mismatch report waits: it is kept and
+  reported right after the injected report, by the rule under Fault
+  reports.
 
 Requests that wait for the scrubber
 -----------------------------------
@@ -466,42 +498,30 @@ below.
   bank in the read cycle delays the read by a cycle and the hold lasts one
   cycle more. This happens at most twice per 1,024 cycles, plus once more
   for each such fill beat.
-* A forced read whose row must be read again (a fill took the bank in its
-  rewrite cycle, or a tag write made the tag scrub stale) repeats at once,
-  with the same waits.
+* An overdue row that must be read again (a fill or read took the bank in
+  its rewrite cycle, or a tag write made the tag scrub stale) stays
+  overdue. Its next read is forced after a busy cycle of its target, as
+  under full load, and otherwise waits for the interval. That covers an
+  ordinary read of an overdue row whose rewrite cycle met a request.
 
 A forced read acts only in a cycle that follows a busy cycle of its
-target. A lone request, with no other traffic in the cycles before it, is
-therefore never delayed by a forced read's index slot or read-cycle hold,
-at any interval, and is answered in 7 cycles. There are two exceptions:
+target, and only a read that started forced holds the banks in its
+rewrite cycle. An overdue row whose read waited for the interval is read
+as an ordinary read. A lone request, with no other traffic in the cycles
+before it, is therefore never delayed by the scrubber at any interval, and
+is answered in 7 cycles. Two hits in a row can meet a forced read:
 
-* Rewrite cycle at a large bank interval. With the scrub interval above
-  1,020, an idle block lets a bank row fall overdue before the interval
-  runs out. Its read then starts at the interval, as an ordinary read, but
-  it is still overdue and holds both banks in its rewrite cycle, two cycles
-  after the read. A lone hit whose bank read falls in exactly that cycle
-  waits one cycle and is answered in 8 cycles. At an interval of 2,000
-  this is the hit taken 2,002 cycles after the interval write, and at
-  1,100 the one taken 1,102 cycles after it.
-* Second of two hits in a row. Once a target is overdue in an idle block
-  (above an interval of 508 for a tag set, 1,020 for a bank row), the first
-  hit makes its target busy, and the forced read acts in the next cycle. A
-  second hit right behind the first is answered in 8 cycles. This can
-  happen once for each step of the walk, between the end of the force
-  period and the interval.
+* Once a target is overdue in an idle block (above an interval of 508 for a
+  tag set, 1,020 for a bank row), the first hit makes its target busy, and
+  the forced read acts in the next cycle. A second hit right behind the
+  first is answered in 8 cycles. This can happen once for each step of the
+  walk, between the end of the force period and the interval.
 
 At full load the request stream loses one cycle in 512 on average, so the
-sustained hit rate is about 32 x 511 / 512 = 31.94 bytes per cycle. The
-testbench's workload window measures 31.936.
+sustained hit rate is about 32 x 511 / 512 = 31.94 bytes per cycle.
 
-Releases 1.1 and 1.2 force a read 1,024 cycles (tag set) or 2,048 cycles
-(bank row) after the last one, in any cycle, and lose at most one cycle in
-1,024. In those releases an idle block at an interval above 1,020 (tag) or
-2,044 (bank) can delay a lone request by one cycle at the forced read
-itself. Release 1.3's base layers, before its metal-only ECO, behave like
-release 1.2, and the delivered block is the ECO. Release 1.0 never delays a
-response for the scrubber, and with a request in every cycle its walk stops
-until the traffic pauses.
+This document describes release 1.4. What earlier releases do differently
+at the ports is listed in the Tegmine-TL1 integration notes.
 
 Scan
 ----

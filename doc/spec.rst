@@ -435,17 +435,20 @@ reported on every read of its row, by requests and by the scrubber.
 Scrubber
 ~~~~~~~~
 
-The scrubber walks 576 positions and then wraps. They are the 64 tag sets,
-then the bank rows in the order row 0 bank 0, row 0 bank 1, row 1 bank 0,
-and so on up to row 255 bank 1. The scrubber counts the cycles in which its
-next target was free, one cycle late. When the count reaches the scrub
-interval less one, it reads the target in the next cycle in which the target
-is free. An interval of 1 reads in every free cycle, and 0 stops the
-scrubber. A tag target is free when no other operation takes the index slot.
+The scrubber walks 576 positions and then wraps, and every reset starts it
+at position 0. The positions are the 64 tag sets, then the bank rows in the
+order row 0 bank 0, row 0 bank 1, row 1 bank 0, and so on up to row 255
+bank 1. After each read the scrubber spends three cycles in its read and
+check states (its tag state, for a tag set). From the fourth cycle after
+the read it counts the cycles in which its next target was free, one cycle
+late. When the count reaches the scrub interval less one, it reads the
+target in the next cycle in which the target is free. In an idle block a step therefore takes the interval plus three
+cycles. At an interval of 1 the scrubber reads every fourth cycle, and 0
+stops it. A tag target is free when no other operation takes the index slot.
 A bank target is free when no fill writes that bank and no read is issued to
 either bank, because both banks share one corrector. At the reset interval
-of 256 in an idle block, one walk takes 576 x 256 = 147,456 cycles, about
-147 us.
+of 256 in an idle block, one walk takes 576 x 259 = 149,184 cycles, about
+149 us, and at an interval of 1 it takes 576 x 4 = 2,304 cycles.
 
 A tag scrub is an operation in the tag pipeline. If it is not stale, it
 rewrites each 64-bit word that had a corrected way, and the walk moves on.
@@ -492,8 +495,16 @@ overdue 512 cycles after its last read, and a lone request that arrives in
 the forced read's cycle would lose the index slot and be answered in 8
 cycles, one over the specification's limit. Under full load no cycle is
 free, so the qualifier changes nothing there beyond a forced read coming at
-most one cycle later. The hold in the rewrite cycle still follows the
-overdue flag alone (see Known weaknesses).
+most one cycle later.
+
+Only a read that started forced holds the banks in its rewrite cycle. The
+scrubber loads ``read_forced`` with ``pressed`` in its waiting state, and
+the hold in the check state takes that register rather than the overdue
+flag. An overdue row whose read waited for the interval is therefore read
+as an ordinary read, and a lone request never meets its rewrite cycle. The
+overdue flag stays set until the walk steps, so in the check state it
+cannot tell a forced read from an ordinary one, and a register has to
+remember how the read started.
 
 A forced tag read takes the index slot ahead of requests, replays included,
 but after fill completions and a waiting invalidation. If one of those takes
@@ -510,15 +521,18 @@ read to the next cycle, and the reads stay held.
 
 The walk's steps depend only on state that both copies share. A bank row is
 passed only when its rewrite cycle found the bank free of fills and reads,
-whether or not the row needed a rewrite. Otherwise it is read again at once
-if it was overdue, or after the next interval if not. A tag scrub made stale
-by a tag write to its set is read again in the same way. In release 1.0 the
+whether or not the row needed a rewrite. Otherwise it is read again. An
+overdue row stays overdue, so its next read is forced after a busy cycle of
+its target, as it is at once under full load, and otherwise comes at the
+interval. That includes an ordinary read of an overdue row whose rewrite
+cycle met a request. A tag scrub made stale by a tag write to its set is
+read again in the same way. In release 1.0 the
 walk moved on after a clean read even when the bank was taken, so a
 single-bit error in one copy could split the walks. With forced reads that
 would put the copies' holds in different cycles and raise a level 3
 mismatch for a corrected error.
 
-The periods above are those of the delivered block, release 1.3's ECO.
+The periods above are those of release 1.3's ECO and of release 1.4.
 Releases 1.1 and 1.2 force a tag set 1,024 cycles and a bank row 2,048
 cycles after the last read (end counts 1,019 and 2,043), with no qualifier.
 Release 1.3's base layers are built from release 1.2's RTL and keep those
@@ -535,10 +549,10 @@ are one cycle in 512, so the sustained hit workload returns about
 32 x 511 / 512 = 31.94 bytes per cycle, above the 31.9 goal (releases 1.1
 and 1.2: one cycle in 1,024, 31.97 bytes per cycle). The workload run's
 window of 5,974 cycles measures 31.936 on the ECO's RTL. Because a forced
-read acts only after a busy cycle, it never delays a lone hit's index slot
-or bank read, and the hit latency stays at 7 cycles. The exceptions, the
-rewrite cycle and the second of two hits in a row, are under Known
-weaknesses.
+read acts only after a busy cycle, and only a read that started forced
+holds the rewrite cycle, the scrubber never delays a lone hit, and the hit
+latency is 7 cycles at any interval. The second of two hits in a row can
+still meet a forced read (see Known weaknesses).
 
 Under a request in every cycle the time between two steps of the walk is
 made up as follows. A step comes a fixed number of cycles after its read,
@@ -562,8 +576,10 @@ a bank row, and release 1.3 keeps those allowances. Without the qualifier
 the bound is therefore 512 + 51 = 563 cycles for a tag set and
 1,024 + 52 = 1,076 cycles for a bank row. The qualifier can hold a forced
 read for one cycle more, when a free cycle comes just before it, which gives
-the goals of 564 and 1,077 cycles in the ECO's sign-off configuration. The
-base keeps release 1.2's goals of 1,075 and 2,100 cycles.
+the goals of 564 and 1,077 cycles in the sign-off configurations of
+release 1.3's ECO and of release 1.4. Release 1.3's base keeps release
+1.2's goals of 1,075 and 2,100 cycles. The rewrite-cycle register changes
+nothing under full load, where every read starts forced.
 
 A whole walk under full load takes 64 x 512 + 512 x 1,024 = 557,056 cycles,
 about 0.56 ms at 1 GHz, when no fill gets in the way. In releases 1.1 and
@@ -586,30 +602,25 @@ The RTL as built has these weaknesses.
   0.56 ms whatever the interval (1.11 ms in releases 1.1 and 1.2 and in
   release 1.3's base layers), and a word can hold an upset that long before
   the scrubber checks it.
-* The qualifier does not cover the rewrite cycle. In an idle block at a
-  bank interval above 1,020, a bank row falls overdue before the interval
-  runs out, so its read waits for the interval and starts as an ordinary
-  one. The row is still overdue, however, and the read holds both banks in
-  its rewrite cycle. A lone hit whose bank read falls in exactly that cycle
-  waits one cycle and is answered in 8 cycles, one over the limit. We found
-  this by reasoning on the RTL change, and a probe of the ECO's RTL (a copy
-  of the testbench, each arrival from its own reset) showed it at interval
-  2,000 for the hit taken 2,002 cycles after the interval write, and at
-  1,100 for the one taken at 1,102, while at 1,000 no arrival between 988
-  and 1,012 cycles was delayed. Tag sets are not affected, because a tag
-  scrub has no rewrite cycle of its own. Holding the rewrite cycle only
-  for a read that was forced would need a new register, which a metal-only
-  change cannot add.
 * The qualifier moves the case of the design review's finding M3 to the
   second of two hits in a row.
   Once a target is overdue in an idle block at a large interval, the first
   hit makes its target busy, the forced read acts in the next cycle, and a
-  second hit right behind the first is answered in 8 cycles. The same probe
-  showed it for a tag set at interval 600 (pairs taken 520 to 524 cycles
-  after the first ``req_ready``) and for a bank row at 2,000 (1,100 to 1,104
-  cycles after the interval write). It can happen once for each step of
-  the walk, anywhere between the end of the force period and the interval,
-  where release 1.2 delayed only a hit in the forced cycle itself.
+  second hit right behind the first is answered in 8 cycles. This is
+  contention, and the 7-cycle limit holds for a hit without it. A probe of
+  release 1.3's ECO RTL (a copy of the testbench, each arrival from its own
+  reset) showed it for a tag set at interval 600 (pairs taken 520 to 524
+  cycles after the first ``req_ready``) and for a bank row at 2,000 (1,100
+  to 1,104 cycles after the interval write). It can happen once for each
+  step of the walk, anywhere between the end of the force period and the
+  interval, where release 1.2 delayed only a hit in the forced cycle
+  itself.
+* A real mismatch that the comparator finds in the very cycle in which a
+  second comparator injection inverts its bit, while the first injection's
+  report still waits for ``fault_ready``, is dropped with that injection's
+  own mismatch. The fault reporter keeps real mismatches only in cycles
+  without a re-arm pulse, so that the second injection's mismatch never
+  counts as real.
 * A tag error that stays in the macro is reported on every lookup of its
   set until the word is rewritten, and every report is counted. One flipped
   tag bit can give many level 1 reports before the scrubber reaches it.
@@ -678,9 +689,16 @@ error injection registers carry a copy select (bit 28 main, bit 29
 checker), so the testbench can put an error into each copy alone.
 
 The comparator takes the checker's ``resp_cmp_inject`` to invert the
-selected bit of the checker's outputs in that cycle. The same write re-arms
-the mismatch flag once the previous report has been accepted, so the test
-can be repeated without a reset.
+selected bit of the checker's outputs in that cycle, and registers a
+re-arm pulse (``rearm``) beside the mismatch vector of the same cycle. The
+fault reporter arms its flag for the injected mismatch, provided no level 3
+report is waiting, and marks the report as injected (``injected_report``).
+While that report waits, it ORs every real mismatch into ``kept``, and
+once the report is accepted it presents ``kept`` as the next level 3
+report, which uses the flag, or re-arms the flag if nothing was kept. The
+test can therefore be repeated without a reset, and a real mismatch during
+the test is reported after it. The rules at the ports are in the
+Tegmine-TL1 interface under Fault reports.
 
 The fault reporter takes the two event streams and the comparator's
 mismatch. It presents one report at a time and raises a pending report to
@@ -1689,7 +1707,7 @@ Configuration             Build
                           alone
 ========================= ==================================================
 
-The delivered block is the ECO.
+The ECO is release 1.3's delivered block.
 
 Base
 ~~~~
@@ -1711,7 +1729,8 @@ The change is in the scrubber alone (``eco/rtl.patch``). The end counts of
 the force count become 507 and 1,019, and the qualifier
 ``pressed = forced && !idle_seen`` takes the place of ``forced`` for the
 index slot and for the hold in the waiting state, while the hold in the
-rewrite cycle stays on ``forced`` (see Forced scrub). No register is added.
+rewrite cycle stays on ``forced`` (release 1.4 moves it to a register, see
+Release 1.4). No register is added.
 The 11-bit force count holds the new end counts, and ``idle_seen`` is
 already a register.
 
@@ -1817,3 +1836,31 @@ ECO's layout with the base's, both extracted from their DEFs.
 The ECO must give SIGNOFF PASS with every ``[frozen]`` item passing, the
 scrub bounds of 564 and 1,077 cycles as goals (see Cost and bound), every
 other goal and margin of the base, and a LEF equal to the base's.
+
+Release 1.4
+-----------
+
+Release 1.4 is the block as now built and delivered: release 1.3's RTL
+with two repairs, laid out anew from synthesis with the spare cells in its
+base layers. The rewrite-cycle repair needs a new register in each copy's
+scrubber, and the base holds no spare flop (see Spare cells under
+Floorplan), so it cannot be made by metal and via edits. The outline, macro
+places and pins stay as in release 1.3, and the block has one sign-off
+configuration, ``tegmine_tl1``.
+
+``rtl/`` and ``tb/`` stay locked at release 1.2. ``patches/rtl.patch``
+holds release 1.3's scrub change and the two repairs, ``patches/tb.patch``
+the bench's changes, and make applies both to copies under ``build/src``,
+which synthesis and the bench read. The repairs are these.
+
+* Mismatch behind an injected report (``tl1_safety``). A real mismatch
+  that the comparator finds while the report of an injected mismatch waits
+  is kept and reported right after that report is accepted (see Lockstep,
+  reset and safety). The design review's entry is L7.
+* Rewrite cycle (``tl1_scrubber``). Only a read that started forced holds
+  the banks in its rewrite cycle (see Forced scrub), so a lone request is
+  answered in 7 cycles at any interval. The entry is M6.
+
+The configuration holds every target of the specification, the two power
+goals of release 1.2, and the scrub bounds of 564 and 1,077 cycles (see
+Cost and bound) as goals.
