@@ -26,6 +26,67 @@ foreach round {1 2} {
   group_new_cells
   detailed_placement
 }
+
+# Registers out of the pin strips
+# The strips beside the check-bit macros lie under soft blockages, which
+# the legalizer does not keep, and hold only spare buffers. Timing pulled
+# two of the checker's bank read registers into one, 45 um from the nearest
+# spare cluster. A register found under a soft blockage moves just past its
+# nearest edge that is inside the core and clear of macros, and is
+# legalized there.
+proc in_box {box x y} {
+  return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set core [$block getCoreArea]
+set moved_registers 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {![in_box $box $x $y]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    foreach spot [list [list [expr {[$box xMin] - $width}] $y] [list [$box xMax] $y] \
+        [list $x [expr {[$box yMin] - $height}]] [list $x [$box yMax]]] {
+      lassign $spot sx sy
+      set clear [expr {$sx >= [$core xMin] && $sx + $width <= [$core xMax] && $sy >= [$core yMin] && $sy + $height <= [$core yMax]}]
+      foreach macro $macro_boxes {
+        if {[in_box $macro $sx $sy] || [in_box $macro [expr {$sx + $width - 1}] [expr {$sy + $height - 1}]]} {
+          set clear 0
+        }
+      }
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$clear && ($best eq "" || $distance < $best_distance)} {
+        set best $spot
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no room beside the soft blockage for [$inst getName]"
+    }
+    $inst setLocation {*}$best
+    incr moved_registers
+  }
+}
+if {$moved_registers} {
+  detailed_placement
+}
+puts "registers moved out of the pin strips: $moved_registers"
 check_placement -verbose
 
 # Macros legal: fixed inside the core, where the floorplan put them, and
