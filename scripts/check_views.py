@@ -489,14 +489,17 @@ def table_value(table, point):
     return rows[positions[0]][positions[1]] if len(positions) == 2 else rows[0][positions[0]]
 
 
-def common_index(pairs, target):
-    """The index value nearest the target that every (table, variable) pair holds."""
+def common_index(pairs, target, above=None):
+    """The index value nearest the target that every (table, variable) pair
+    holds, and above a floor if one is given."""
     values = None
     for table, variable in pairs:
         axis = dict(table[1]).get(variable)
         if axis is None:
             return None
         values = set(axis) if values is None else values & set(axis)
+    if values and above is not None:
+        values = {value for value in values if value > above}
     return min(values, key=lambda value: (abs(value - target), value)) if values else None
 
 
@@ -534,7 +537,8 @@ def check_model_arcs(args):
         # timer's load outside the block is the index less that capacitance
         for port in ARC_OUTPUTS:
             own = tables[(port, "capacitance")]
-            load = common_index([(table, "total_output_net_capacitance") for key, table in chosen.items() if key[1] == port], 10.0 + own)
+            load = common_index([(table, "total_output_net_capacitance") for key, table in chosen.items() if key[1] == port],
+                                10.0 + own, above=own)
             if load is None or load <= own:
                 stop("the %s model's arcs at %s share no index of the load above the pin's own %.4f fF" % (corner, port, own))
             points[port] = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
