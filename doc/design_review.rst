@@ -582,15 +582,19 @@ they do.
        uses the flag. A second injection's own mismatch in that time is
        dropped, as it meets a waiting level 3 report, and so is a real
        mismatch in that same cycle (the specification's Known weaknesses).
-     - the lockstep run (bench case: a real mismatch while an injected
-       report waits)
+     - bench run ``test=lockstep``: a main-copy double-bit error read one
+       edge after an injection write, for every group with ``fault_ready``
+       high, and held low for 200 cycles with a second injection and with a
+       displaced level 1 report; each real mismatch must come as the next
+       level 3 report. It fails on release 1.3's RTL.
    * - M6
      - Scrub interval 2,000 in an idle block. A bank row falls overdue
        1,024 cycles after the last read, and the qualifier of M3 makes its
        read wait for the interval and start as an ordinary read. The row is
        still overdue, so the read holds both banks in its rewrite cycle, and
        a lone hit whose bank read falls in that cycle is answered in 8
-       cycles. Any interval above 1,020 has the case.
+       cycles. Any interval above 1,020 has the case, and so has the reset
+       interval once a burst of traffic outlasts a row's force period.
      - serious
      - Only a read that started forced (its target busy in the cycle
        before, with the row overdue) holds the banks in its rewrite cycle.
@@ -598,5 +602,9 @@ they do.
        spare flop, so release 1.4 is laid out anew from synthesis. An
        ordinary read of an overdue row whose rewrite cycle meets a request
        is read again, and forced if its target was busy.
-     - the latency or scrub_force run (bench case: a lone hit in the
-       rewrite cycle of an ordinary read of an overdue row)
+     - bench run ``test=latency``: lone hits 1,998 to 2,006 cycles after
+       an interval write of 2,000, each from its own reset, and at the
+       reset interval one lone hit after each of 15 bursts of 820 hits, at
+       each edge from 12 cycles before to 2 cycles after the report of the
+       overdue row's ordinary read; each must answer in 7 cycles. Both fail
+       on release 1.3's RTL (at 2,002, and at 8 cycles before the report).

@@ -35,8 +35,8 @@ ports.
   scrub read that started forced holds the banks in its rewrite cycle, so
   the 8-cycle case of release 1.3 at bank intervals above 1,020 is gone.
   The second of two hits in a row can still take 8 cycles once a target is
-  overdue in an idle block at a large interval (interface, Requests that
-  wait for the scrubber).
+  overdue before its interval runs out, at a large interval or after a
+  burst (interface, Requests that wait for the scrubber).
 * A real mismatch that the comparator finds while the report of a
   comparator injection waits for ``fault_ready`` is kept and reported at
   level 3 right after that report is accepted (interface, Fault reports).
@@ -195,23 +195,24 @@ on the routed layout, is as follows.
 =========================== =========== ===========
 Figure                      SS          FF
 =========================== =========== ===========
-mean arrival at the flops   247.9 ps    148.7 ps
-latest flop                 313.7 ps    196.4 ps
-latest SRAM clock pin       301.9 ps    184.0 ps
-skew at the flops           71.4 ps     51.1 ps
+mean arrival at the flops   248.8 ps    143.1 ps
+latest flop                 288.8 ps    171.4 ps
+latest SRAM clock pin       283.1 ps    162.6 ps
+skew at the flops           70.1 ps     47.8 ps
 =========================== =========== ===========
 
-These are the clock check's figures (``make check-clock``) on the routed
-layout, with the flow's extraction. 7,614 of the 12,741 flops and all 16
-SRAM clock pins (with the tag files' write clocks) sit behind a clock gate.
-The latest flop is a register of the checker's bank 1, behind one of the
-RTL's bank gates. Insertion to the flops is 13.7 ps over the
-specification's budget of 300 ps (release 1.1: 6.5 ps over), and to the
-SRAM clock pins 1.9 ps over; the limit is 350 ps.
+These are the clock check's figures (``make check-clock``) on release 1.4's
+routed layout, with the flow's extraction. Arrivals are late ones, and the
+skew is the late arrival of one flop less the early arrival of another,
+with the derates in and the common path's pessimism removed (limit 80 ps).
+7,614 of the 12,750 flops and all 16 SRAM clock pins (with the tag files'
+write clocks) sit behind a clock gate. The latest flop is a response word
+register of the main copy, behind one of the RTL's response gates.
+Insertion is within the specification's budget of 300 ps.
 
 The timing models carry these latencies in their arcs, because they were
 written with the tree propagated. The parent's tree should treat ``clk`` as
-a leaf with about 248 ps of insertion at SS (149 ps at FF), so that the block's port
+a leaf with about 249 ps of insertion at SS (143 ps at FF), so that the block's port
 registers see the clock at the same time as their partners outside.
 
 Timing

@@ -511,9 +511,11 @@ as an ordinary read. A lone request, with no other traffic in the cycles
 before it, is therefore never delayed by the scrubber at any interval, and
 is answered in 7 cycles. Two hits in a row can meet a forced read:
 
-* Once a target is overdue in an idle block (above an interval of 508 for a
-  tag set, 1,020 for a bank row), the first hit makes its target busy, and
-  the forced read acts in the next cycle. A second hit right behind the
+* Once a target is overdue while its interval has not run out, the first
+  hit makes its target busy, and the forced read acts in the next cycle.
+  A target falls overdue so in an idle block above an interval of 508 for
+  a tag set or 1,020 for a bank row, and at any interval after a burst of
+  traffic that outlasts the force period. A second hit right behind the
   first is answered in 8 cycles. This can happen once for each step of the
   walk, between the end of the force period and the interval.
 

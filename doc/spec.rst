@@ -546,9 +546,10 @@ Cost and bound
 At full load a forced tag read costs the request stream one index slot per
 512 cycles, and a forced bank read two issue cycles per 1,024 cycles. Both
 are one cycle in 512, so the sustained hit workload returns about
-32 x 511 / 512 = 31.94 bytes per cycle, above the 31.9 goal (releases 1.1
-and 1.2: one cycle in 1,024, 31.97 bytes per cycle). The workload run's
-window of 5,974 cycles measures 31.936 on the ECO's RTL. Because a forced
+32 x 511 / 512 = 31.94 bytes per cycle, short of the requirements' 32
+bytes per cycle, which is a listed miss (releases 1.1 and 1.2: one cycle in
+1,024, 31.97 bytes per cycle). The workload run's
+window of 5,974 cycles measures 31.936 on the RTL of release 1.3's ECO and of release 1.4. Because a forced
 read acts only after a busy cycle, and only a read that started forced
 holds the rewrite cycle, the scrubber never delays a lone hit, and the hit
 latency is 7 cycles at any interval. The second of two hits in a row can
@@ -604,8 +605,9 @@ The RTL as built has these weaknesses.
   the scrubber checks it.
 * The qualifier moves the case of the design review's finding M3 to the
   second of two hits in a row.
-  Once a target is overdue in an idle block at a large interval, the first
-  hit makes its target busy, the forced read acts in the next cycle, and a
+  Once a target is overdue before its interval runs out (in an idle block
+  at a large interval, or at any interval after a burst that outlasts the
+  force period), the first hit makes its target busy, the forced read acts in the next cycle, and a
   second hit right behind the first is answered in 8 cycles. This is
   contention, and the 7-cycle limit holds for a hit without it. A probe of
   release 1.3's ECO RTL (a copy of the testbench, each arrival from its own
@@ -782,17 +784,28 @@ Release 1.2 also gates the SRAM clocks and every register enable of eight
 bits or more, but never a port register (see Clock gating for power below).
 Each gated branch has to be balanced against the free ones.
 
-Skew at flops is limited to 80 ps and is budgeted as follows.
+Skew at flops is the late arrival of one flop less the early arrival of
+another, with the derates in and the pessimism of their common path
+removed. It is limited to 80 ps at SS and is budgeted as follows.
 
 ===================================================================== ===========
 Contribution                                                          Budget (ps)
 ===================================================================== ===========
-region heads matched at the root                                      20
-leaf arrivals within a region                                         25
-gated against free branches                                           15
-OCV below the common point of two paths (5% of about 150 ps on each)  15
+region heads matched at the root                                      15
+leaf arrivals within a region                                         20
+gated against free branches                                           10
+OCV below the common point of two paths (5% late and 5% early on      30
+about 250 ps each, with the slower edges that the derates give)
 total                                                                 75
 ===================================================================== ===========
+
+The two flops that set the skew sit in different regions, so their common
+path ends at the root buffer and takes off only about 8 ps. Release 1.4
+measures 70.1 ps at SS and 47.8 ps at FF (``make check-clock``), of which
+41.9 ps at SS is the spread of the midpoints between early and late
+arrival. The SRAM clock branches start from a root buffer of their own,
+because branches on the register trunk slowed the registers below them by
+up to 40 ps.
 
 Sign-off holds every register on a port path within 5% of the period or
 30 ps of the mean clock arrival, and we design to the tighter 30 ps. The
@@ -1413,7 +1426,7 @@ layout.
 ========================================= ======================== ============================
 Target                                    Limit                    Result
 ========================================= ======================== ============================
-sustained hit bytes per cycle             at least 31.9            32 (``test=workload``)
+sustained hit bytes per cycle             32                       32 (``test=workload``)
 uncontended hit latency                   at most 7 cycles         7 (``test=latency``)
 mismatch flagged after checker output     at most 3 cycles         2 (``test=lockstep``)
 setup slack at SS, both modes             at least 10 ps           +51.6 ps
@@ -1527,6 +1540,31 @@ hold at interval 0 (the gap came at 11 and 9 cycles), with the old periods
 (step bounds of 1,042 and 530 cycles over 1,033 and 521), without the
 qualifier (8 cycles at three arrivals), and with the ``ENTRY_FILL`` mutant
 planted by hand.
+
+Release 1.4's bench (``patches/tb.patch``) keeps those cases and adds
+three more to existing runs, each of which fails on release 1.3's RTL:
+
+========================= ==========================================================================
+Run                       Cases added for release 1.4
+========================= ==========================================================================
+``test=lockstep``         a main-copy double-bit error read one edge after a comparator injection
+                          write, for every group with ``fault_ready`` high, and with
+                          ``fault_ready`` held low for 200 cycles, once with a second injection
+                          and once with a level 1 report that the injection displaces; the real
+                          mismatch must come as the next level 3 report, and the flag is used
+                          after it
+``test=latency``          lone hits 1,998 to 2,006 cycles after an interval write of 2,000, each
+                          from its own reset; and at the reset interval of 256, rows with
+                          corrected errors whose level 1 reports mark the scrub reads, bursts of
+                          820 hits that leave the next row overdue, and one lone hit per burst
+                          at each edge from 12 cycles before to 2 cycles after the report of that
+                          row's ordinary read; every hit answers in 7 cycles
+========================= ==========================================================================
+
+On release 1.3's RTL the lockstep run reports ``3/01 2/38`` where it
+expects ``3/01 3/08 2/38``, and the latency run answers the hit taken
+2,002 cycles after the interval write, and the burst case's hit 8 cycles
+before the report, in 8 cycles.
 
 Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two
