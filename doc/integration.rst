@@ -19,7 +19,9 @@ Release 1.2 is built in a clean clone of 4c42d33 (``make release``, tag
 release 1.1's outline, macro places and pins, with the SRAM clocks and the
 quiet registers behind clock gates. It ended in SIGNOFF PASS with the
 release bars, and every own check passed on its layout. Every figure below
-comes from release 1.2's build unless it says otherwise.
+comes from release 1.2's build unless it names release 1.4, as the clock
+figures, the constraints' reference pin, the hand-off constraints' worst
+slacks and the model arcs do.
 
 Release 1.1 is commit ea30a92 (tag ``v1.1``): release 1.0 (commit
 c0ae4c0) with the forced scrub added as an ECO on release 1.0's routed
@@ -195,10 +197,10 @@ on the routed layout, is as follows.
 =========================== =========== ===========
 Figure                      SS          FF
 =========================== =========== ===========
-mean arrival at the flops   248.8 ps    143.1 ps
-latest flop                 288.8 ps    171.4 ps
-latest SRAM clock pin       283.1 ps    162.6 ps
-skew at the flops           70.1 ps     47.8 ps
+mean arrival at the flops   245.0 ps    145.4 ps
+latest flop                 286.7 ps    174.3 ps
+latest SRAM clock pin       273.5 ps    165.5 ps
+skew at the flops           71.9 ps     49.3 ps
 =========================== =========== ===========
 
 These are the clock check's figures (``make check-clock``) on release 1.4's
@@ -206,13 +208,14 @@ routed layout, with the flow's extraction. Arrivals are late ones, and the
 skew is the late arrival of one flop less the early arrival of another,
 with the derates in and the common path's pessimism removed (limit 80 ps).
 7,614 of the 12,750 flops and all 16 SRAM clock pins (with the tag files'
-write clocks) sit behind a clock gate. The latest flop is a response word
-register of the main copy, behind one of the RTL's response gates.
+write clocks) sit behind a clock gate. The latest flop at SS is a fill
+data register of the checker, and at FF a bank read register of the
+checker, behind one of the RTL's bank gates.
 Insertion is within the specification's budget of 300 ps.
 
 The timing models carry these latencies in their arcs, because they were
 written with the tree propagated. The parent's tree should treat ``clk`` as
-a leaf with about 249 ps of insertion at SS (143 ps at FF), so that the block's port
+a leaf with about 245 ps of insertion at SS (145 ps at FF), so that the block's port
 registers see the clock at the same time as their partners outside.
 
 Timing
@@ -253,21 +256,21 @@ the register clock pin nearest the mean at every corner loaded. The
 generator runs that pick once, on the extracted final layout with SS and FF
 both loaded, and writes the pin by name. The header of each file names the
 pin and gives its arrival at both corners beside the registers' mean. In
-release 1.2 it is ``u_checker.u_tag_lookup.lru[28][1]$_DFFE_PP_/CLK`` in
-both modes (release 1.1's was ``u_main.u_miss_tracker.lines[9][11]$_DFFE_PP_/CLK``).
+release 1.4 it is ``u_checker.u_scrubber.idle_count[1]$_DFFE_PP_/CLK`` in
+both modes.
 
 ====== ============= ============ =====================
 Corner Early arrival Late arrival Mean of the registers
 ====== ============= ============ =====================
-SS     227.6 ps      268.3 ps     247.8 ps
-FF     136.9 ps      160.1 ps     148.6 ps
+SS     226.1 ps      264.2 ps     244.9 ps
+FF     134.7 ps      155.4 ps     145.4 ps
 ====== ============= ============ =====================
 
-Midway between early and late, the pin stands within 0.2 ps of the mean
+Midway between early and late, the pin stands within 0.4 ps of the mean
 at both corners.
 
 In the scan shift constraints, the constant on ``scan_en`` is held on the
-SE pins of the 12,741 scan flops rather than on the port, and the pins of
+SE pins of the 12,750 scan flops rather than on the port, and the pins of
 the 703 clock gates stay free. The kit's clock gate has conditional clock
 arcs whose condition is true once SE is held at 1, and OpenSTA then turns
 off the gate's unconditional arc, so that no rising edge passes any gate.
@@ -287,8 +290,8 @@ these worst slacks at SS.
 ========== ========= ========
 Mode       Setup     Hold
 ========== ========= ========
-functional 39.6 ps   22.7 ps
-scan shift 89.0 ps   22.7 ps
+functional 38.3 ps   26.7 ps
+scan shift 89.1 ps   26.7 ps
 ========== ========= ========
 
 In shift mode the bound on ``rst_n`` is the worst setup path.
@@ -340,8 +343,13 @@ the same path on the views' netlist and SPEF, with the derates of the
 functional constraints. Each arc is read at a 40 ps clock slew and at its
 tables' own load and data slew points, and the check fails beyond 2 ps or
 1%, whichever is larger. The setup and hold figures leave out the clock
-uncertainty on both sides. Of the 24 arcs of each model, the worst
-differed by 0.42 ps at SS and 0.26 ps at FF. The models as the writer
+uncertainty on both sides. Of the 24 arcs of each model in release 1.4,
+the worst differs by 0.44 ps at SS. At FF the setup time of ``fault_ready``
+for a falling input is 76.21 ps in the model against the timer's 71.27 ps
+(at ``u_safety.fault_syndrome[6]``), 4.94 ps over the allowance, so the
+check fails there. The model asks for more setup time than the block
+needs, which is safe for the parent, and the cause has not been found; the
+other 23 arcs are within 0.5 ps. The models as the writer
 leaves them missed every clock-to-output arc in release 1.0, by up to
 28.1 ps at SS.
 

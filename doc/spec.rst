@@ -800,9 +800,9 @@ total                                                                 75
 ===================================================================== ===========
 
 The two flops that set the skew sit in different regions, so their common
-path ends at the root buffer and takes off only about 8 ps. Release 1.4
-measures 70.1 ps at SS and 47.8 ps at FF (``make check-clock``), of which
-41.9 ps at SS is the spread of the midpoints between early and late
+path ends at the root buffer and takes off only about 7 ps. Release 1.4
+measures 71.9 ps at SS and 49.3 ps at FF (``make check-clock``), of which
+42.9 ps at SS is the spread of the midpoints between early and late
 arrival. The SRAM clock branches start from a root buffer of their own,
 because branches on the register trunk slowed the registers below them by
 up to 40 ps.
@@ -1468,6 +1468,16 @@ clock pins at SS, 60.3 ps of skew at SS and 42.8 ps at FF, with 5.05%
 hold buffers and 3.27% SLVT cells. The ECO's walk steps under full load
 are 1,024 cycles for a bank row and 516 for a tag set, at 31.936 bytes a
 cycle.
+
+Release 1.4 keeps every target of release 1.3 but the sustained hit
+workload's 32 bytes a cycle, which the forced scrub keeps at 31.936 (a
+listed miss). Its full sign-off run (the run record "Two repairs and a new
+layout for release 1.4") read setup +39.7 ps at SS and hold +9.1 ps at FF,
+90.93 mW in all and 28.25 mW for the cells; its own clock check read
+286.7 ps of insertion to the flops and 273.5 ps to the SRAM clock pins at
+SS, and a skew with the derates in of 71.9 ps at SS and 49.3 ps at FF, with
+4.88% hold buffers and 10.08% SLVT cells. The walk steps under full load
+are those of release 1.3's ECO.
 
 Verification
 ------------

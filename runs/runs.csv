@@ -63,3 +63,7 @@ base_record_d90d451,runs/10_release_1_3.rst,release 1.2 RTL,signoff,58.3,0,9.0,,
 eco_record_d90d451,runs/10_release_1_3.rst,release 1.3 ECO,signoff,58.3,0,9.0,,0,9496.4,full sign-off with --record: SIGNOFF OPEN tegmine_tl1_metal_eco (27 passed; equiv pending); frozen 0 added/removed/resized/moved; 29 nets; 90.13 mW
 release_baa1ef1,runs/10_release_1_3.rst,release 1.3,signoff,58.3,0,9.0,,0,9496.4,make release in a clean clone: base SIGNOFF PASS (28 passed); ECO SIGNOFF FAIL on equiv alone; ECO scan shift lacked its chain report (fixed in ac93d2c)
 drc_seed1_eco_d90d451,runs/10_release_1_3.rst,release 1.3 ECO,drc seed 1,,,,,0,,signoff --only drc --seed 1 on the ECO's GDS after the release run; passed in 863 s; 158 of 473 windows with the release run's sample
+first_layout_1_4,runs/11_release_1_4.rst,release 1.4 RTL,final (trial),,,,,,,release 1.3's flow on the repaired RTL; skew with the derates in 88.4 ps SS / 61.3 FF; insertion 310.3 ps; two registers 45.5 um from a spare cluster
+gates_unbuffered_1_4,runs/11_release_1_4.rst,release 1.4 RTL,final (trial),,,,,,,buffer below each large gate removed; skew 110.8 ps SS / 77.4 FF; SRAM branches loaded the trunk (122 ps slew); dropped
+sram_root_1_4,runs/11_release_1_4.rst,release 1.4 RTL,final (trial),25.4,0,9.7,,,9476.3,SRAM branches from their own root; skew 70.1 ps SS / 47.8 FF; insertion 288.8 ps; floorplan check failed on the pin strip registers
+record_51babef,runs/11_release_1_4.rst,release 1.4,signoff,39.7,0,9.1,,0,9509.4,full sign-off with --record: SIGNOFF OPEN tegmine_tl1 (27 passed; open: goals; 31.936 B/cycle against 32); 90.93 mW; skew 71.9 / 49.3 ps; DRC on the command's 95 windows
