@@ -199,8 +199,10 @@ than the timer finds, which is safe for a parent, and the cause has not
 been found. The LEF and the pin order file are equal, byte for byte, to
 release 1.3's, built at a3709c0 in a clean clone.
 
-Not run: DRC ``--seed`` draws on this GDS, and a release run, which the
-open goal would fail.
+DRC seed 1 (``signoff run --only drc --seed 1``), run alone after the
+sign-off run on the same GDS, passed in 1,732 s; with the run's own sample
+it covers 159 of the die's 473 windows (``scripts/drc_windows.py``). Not
+run: further seeds, and a release run, which the open goal would fail.
 
 .. image:: 11_final.png
    :width: 600
