@@ -500,9 +500,9 @@ spares, and the size of the netlist edit.
      - A forced read acts only when its target was busy in the previous
        cycle (``idle_seen`` low). After a free cycle it waits for the
        interval. The full-load bounds gain at most one cycle. Only a read
-       that started forced holds the rewrite cycle (M6). The second of two
-       hits in a row can still meet the forced read, which is contention
-       and is listed in the specification's Known weaknesses.
+       that started forced holds the rewrite cycle (M6). Hits behind
+       another can still meet the forced read, which is contention and
+       is listed in the specification's Known weaknesses.
      - the bench's case of a lone request at a large interval in the
        forced read's cycle, answered in 7 cycles, and the full-load scrub
        bounds of ``test=scrub_force``

@@ -36,7 +36,7 @@ ports.
 * A lone request is answered in 7 cycles at every scrub interval. Only a
   scrub read that started forced holds the banks in its rewrite cycle, so
   the 8-cycle case of release 1.3 at bank intervals above 1,020 is gone.
-  The second of two hits in a row can still take 8 cycles once a target is
+  Hits behind another can still take 8 cycles or more once a target is
   overdue before its interval runs out, at a large interval or after a
   burst (interface, Requests that wait for the scrubber).
 * A real mismatch that the comparator finds while the report of a
@@ -69,8 +69,8 @@ request is no longer delayed by a forced read at a large scrub interval
 (release 1.2: above 1,020 for a tag set and 2,044 for a bank row).
 Two cases can still take 8 cycles in an idle block at a large interval:
 a lone hit whose bank read falls in the rewrite cycle of an overdue bank
-row (intervals above 1,020), and the second of two hits in a row once a
-target is overdue.
+row (intervals above 1,020), and hits behind another once a target is
+overdue.
 
 The base layers hold spare cells in clusters over both copies and the
 lockstep band, named ``spare_*``, with every input tied low and every

@@ -509,15 +509,23 @@ target, and only a read that started forced holds the banks in its
 rewrite cycle. An overdue row whose read waited for the interval is read
 as an ordinary read. A lone request, with no other traffic in the cycles
 before it, is therefore never delayed by the scrubber at any interval, and
-is answered in 7 cycles. Two hits in a row can meet a forced read:
+is answered in 7 cycles. Hits behind another can meet a forced read:
 
 * Once a target is overdue while its interval has not run out, the first
-  hit makes its target busy, and the forced read acts in the next cycle.
-  A target falls overdue so in an idle block above an interval of 508 for
-  a tag set or 1,020 for a bank row, and at any interval after a burst of
-  traffic that outlasts the force period. A second hit right behind the
-  first is answered in 8 cycles. This can happen once for each step of the
-  walk, between the end of the force period and the interval.
+  hit makes its target busy (at a bank row, a hit in that row's bank), and
+  the forced read acts in the next cycle. A target falls overdue so in an
+  idle block above an interval of 508 for a tag set or 1,020 for a bank
+  row, and at any interval after a burst of traffic that outlasts the
+  force period. A later hit that meets the forced read's index slot, or
+  its read or rewrite cycle at a bank row, waits one cycle for each, and
+  so do the hits queued right behind it. At a tag set a hit one cycle
+  behind the first is answered in 8 cycles, and so is each hit queued
+  right behind it. At a bank row a hit one or three cycles behind the
+  first is answered in 8 cycles, and hits right behind each other in 8
+  and then 9. Each step of the walk has one forced read, anywhere between
+  the end of the force period and the interval, and it can delay several
+  hits in this way. These latencies are those of a probe of the RTL,
+  which the specification gives under Known weaknesses.
 
 At full load the request stream loses one cycle in 512 on average, so the
 sustained hit rate is about 32 x 511 / 512 = 31.94 bytes per cycle.

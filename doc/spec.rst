@@ -552,8 +552,8 @@ bytes per cycle, which is a listed miss (releases 1.1 and 1.2: one cycle in
 window of 5,974 cycles measures 31.936 on the RTL of release 1.3's ECO and of release 1.4. Because a forced
 read acts only after a busy cycle, and only a read that started forced
 holds the rewrite cycle, the scrubber never delays a lone hit, and the hit
-latency is 7 cycles at any interval. The second of two hits in a row can
-still meet a forced read (see Known weaknesses).
+latency is 7 cycles at any interval. Hits behind another can still meet
+a forced read (see Known weaknesses).
 
 Under a request in every cycle the time between two steps of the walk is
 made up as follows. A step comes a fixed number of cycles after its read,
@@ -603,20 +603,35 @@ The RTL as built has these weaknesses.
   0.56 ms whatever the interval (1.11 ms in releases 1.1 and 1.2 and in
   release 1.3's base layers), and a word can hold an upset that long before
   the scrubber checks it.
-* The qualifier moves the case of the design review's finding M3 to the
-  second of two hits in a row.
-  Once a target is overdue before its interval runs out (in an idle block
-  at a large interval, or at any interval after a burst that outlasts the
-  force period), the first hit makes its target busy, the forced read acts in the next cycle, and a
-  second hit right behind the first is answered in 8 cycles. This is
-  contention, and the 7-cycle limit holds for a hit without it. A probe of
-  release 1.3's ECO RTL (a copy of the testbench, each arrival from its own
-  reset) showed it for a tag set at interval 600 (pairs taken 520 to 524
-  cycles after the first ``req_ready``) and for a bank row at 2,000 (1,100
-  to 1,104 cycles after the interval write). It can happen once for each
-  step of the walk, anywhere between the end of the force period and the
-  interval, where release 1.2 delayed only a hit in the forced cycle
-  itself.
+* The qualifier moves the case of the design review's finding M3 to hits
+  behind another. Once a target is overdue before its interval runs out
+  (in an idle block at a large interval, or at any interval after a burst
+  that outlasts the force period), the first hit makes its target busy (at
+  a bank row, a hit in that row's bank), and the forced read acts in the
+  next cycle. A later hit that meets the forced read's index slot, or its
+  read or rewrite cycle at a bank row, waits one cycle for each, and so do
+  the hits queued right behind it: at a tag set a hit one cycle behind the
+  first is answered in 8 cycles, and so is each hit queued right behind
+  it; at a bank row a hit one or three cycles behind the first is answered
+  in 8 cycles, and hits right behind each other in 8 and then 9. This is
+  contention, and the 7-cycle limit holds for a hit without it. Each step
+  of the walk has one forced read, anywhere between the end of the force
+  period and the interval, and it can delay several hits in this way,
+  where release 1.2 delayed only a hit in the forced cycle itself.
+
+  The latencies are those of a probe of release 1.4's RTL (run record
+  "Hits behind a forced scrub read"): a copy of the testbench with one
+  task added, seeds 1 to 3, all alike. Bank rows at interval 2,000, after
+  an approach at 40, the first hit 1,200 to 1,450 cycles after the main
+  copy's report of the last row's read: a hit at n + 1 or n + 3 behind
+  the first at n took 8 cycles, one at n + 2, n + 4, n + 5 or n + 6 took
+  7; hits at n + 1 and n + 3 took 8 and 8; at n + 2 and n + 3, 7 and 8; at
+  n + 3 to n + 5, 8 each; at n + 1 to n + 5, 8 and then 9 each, and the
+  same up to n + 8. Tag sets at interval 600, each case from its own
+  reset, the first hit 532 cycles after the first ``req_ready``: a hit at
+  n + 1 took 8, one at n + 2, n + 3 or n + 4 took 7; hits at n + 1 and
+  n + 3 took 8 and 7; at n + 1 to n + 5, 8 each. The first hit took 7
+  cycles in every case. The bench has no case of these.
 * A real mismatch that the comparator finds in the very cycle in which a
   second comparator injection inverts its bit, while the first injection's
   report still waits for ``fault_ready``, is dropped with that injection's
