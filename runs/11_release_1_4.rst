@@ -196,13 +196,49 @@ fails one arc::
 
 The other 47 arcs agree within 0.5 ps. The model asks for more setup time
 than the timer finds, which is safe for a parent, and the cause has not
-been found. The LEF and the pin order file are equal, byte for byte, to
+been found. A later session of the plain timer, on the same views with
+the same constraints, set each data slew of the model's table at
+``fault_ready`` in turn, with the clock slew at 40 ps:
+
+=============== ========== ========== ===========
+Data slew (ps)  Model (ps) Timer (ps) Difference
+=============== ========== ========== ===========
+0               68.14      63.20      4.94
+10              70.64      65.69      4.95
+20              72.78      67.84      4.94
+40              76.21      71.27      4.94
+80              81.78      76.83      4.95
+160             90.37      85.41      4.96
+=============== ========== ========== ===========
+
+Every timer figure comes from ``u_safety.fault_syndrome[6]``, data rising
+at the flop behind an inverting gate, and the timer finds no path to any
+flop with a larger figure (the 40 worst endpoints listed). The rising
+input's arc differs by 0.12 to 0.14 ps at the same slews. The difference
+is constant, so it does not come from the data slew; where the model's
+4.94 ps comes from was not found. The LEF and the pin order file are equal, byte for byte, to
 release 1.3's, built at a3709c0 in a clean clone.
 
 DRC seed 1 (``signoff run --only drc --seed 1``), run alone after the
 sign-off run on the same GDS, passed in 1,732 s; with the run's own sample
-it covers 159 of the die's 473 windows (``scripts/drc_windows.py``). Not
-run: further seeds, and a release run, which the open goal would fail.
+it covers 159 of the die's 473 windows (``scripts/drc_windows.py``). Seeds
+2 to 6 ran later on the same GDS, two at a time, and each passed:
+
+====== ========= ============================= =================
+Seed   Time      Windows not drawn before      Windows covered
+====== ========= ============================= =================
+run    (sample)  95                            95
+1      1,732 s   64                            159
+2      1,404 s   40                            199
+3      1,320 s   29                            228
+4      1,394 s   16                            244
+5      1,430 s   9                             253
+6      1,380 s   16                            269
+====== ========= ============================= =================
+
+Every seed draws 95 windows, but the later ones repeat most of those
+already drawn, so 204 windows stay unchecked. Not run: further seeds, and
+a release run, which the open goal would fail.
 
 .. image:: 11_final.png
    :width: 600

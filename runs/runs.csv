@@ -69,3 +69,8 @@ sram_root_1_4,runs/11_release_1_4.rst,release 1.4 RTL,final (trial),25.4,0,9.7,,
 record_51babef,runs/11_release_1_4.rst,release 1.4,signoff,39.7,0,9.1,,0,9509.4,full sign-off with --record: SIGNOFF OPEN tegmine_tl1 (27 passed; open: goals; 31.936 B/cycle against 32); 90.93 mW; skew 71.9 / 49.3 ps; DRC on the command's 95 windows
 drc_seed1_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 1,,,,,0,,signoff --only drc --seed 1 on release 1.4's GDS after the sign-off run; passed in 1732 s; 159 of 473 windows with the run's sample
 probe_forced_read_hits,runs/12_forced_read_hits.rst,release 1.4 RTL,RTL probe,,,,,,,"hits behind a first hit once a target is overdue: at a bank row 8 at n+1 or n+3, 8 then 9 each for hits right behind each other; at a tag set 8 at n+1 and behind it; seeds 1 to 3 alike"
+drc_seed2_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 2,,,,,0,,signoff --only drc --seed 2 on release 1.4's GDS; passed in 1404 s; two seeds at a time
+drc_seed3_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 3,,,,,0,,signoff --only drc --seed 3 on release 1.4's GDS; passed in 1320 s; two seeds at a time
+drc_seed4_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 4,,,,,0,,signoff --only drc --seed 4 on release 1.4's GDS; passed in 1394 s; two seeds at a time
+drc_seed5_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 5,,,,,0,,signoff --only drc --seed 5 on release 1.4's GDS; passed in 1430 s; two seeds at a time
+drc_seed6_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 6,,,,,0,,signoff --only drc --seed 6 on release 1.4's GDS; passed in 1380 s; two seeds at a time
