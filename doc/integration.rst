@@ -347,9 +347,14 @@ uncertainty on both sides. Of the 24 arcs of each model in release 1.4,
 the worst differs by 0.44 ps at SS. At FF the setup time of ``fault_ready``
 for a falling input is 76.21 ps in the model against the timer's 71.27 ps
 (at ``u_safety.fault_syndrome[6]``), 4.94 ps over the allowance, so the
-check fails there. The model asks for more setup time than the block
-needs, which is safe for the parent, and the cause has not been found; the
-other 23 arcs are within 0.5 ps. The models as the writer
+check fails there. On that path one gate (``_063330_``, OA332x1) has
+three inputs on one net. The timer that wrote the models counts them as
+switching at once, which slows the gate's falling output by 4.4 ps, and
+OpenSTA counts each input on its own; timed input by input, the writer's
+timer gives 71.64 ps. The model therefore asks for more setup time than
+OpenSTA finds, which is safe for the parent, and a parent timer that
+counts simultaneous switching agrees with the model. The other 23 arcs
+are within 0.5 ps. The models as the writer
 leaves them missed every clock-to-output arc in release 1.0, by up to
 28.1 ps at SS.
 

@@ -215,8 +215,22 @@ Every timer figure comes from ``u_safety.fault_syndrome[6]``, data rising
 at the flop behind an inverting gate, and the timer finds no path to any
 flop with a larger figure (the 40 worst endpoints listed). The rising
 input's arc differs by 0.12 to 0.14 ps at the same slews. The difference
-is constant, so it does not come from the data slew; where the model's
-4.94 ps comes from was not found. The LEF and the pin order file are equal, byte for byte, to
+is constant, so it does not come from the data slew.
+
+The same session in the router's timer, which writes the models, gave
+76.47 ps at a data slew of 40 ps, the model's figure within 0.3 ps. Its
+path is the plain timer's, stage by stage within 0.3 ps, but for one
+gate: ``_063330_`` (OA332x1), whose inputs A1, B1 and C1 all carry the
+net ``_030704_``, takes 30.77 ps for its falling output there against
+26.36 ps in the plain timer, whose figure is the largest of the cell's
+tables for any single input (26.41 ps with the derate). The router's
+timer times inputs that carry one net as switching at once; the plain
+timer times each on its own. With each input timed on its own, the
+router's timer gave 63.31, 71.64 and 85.81 ps at data slews of 0, 40 and
+160 ps, within 0.4 ps of the plain timer. The model is therefore the
+pessimistic side, by the simultaneous switching of one gate, and the
+check, which holds the model to the plain timer, stays failing; neither
+the models nor the check were changed. The LEF and the pin order file are equal, byte for byte, to
 release 1.3's, built at a3709c0 in a clean clone.
 
 DRC seed 1 (``signoff run --only drc --seed 1``), run alone after the
