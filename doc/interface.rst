@@ -512,7 +512,7 @@ before it, is therefore never delayed by the scrubber at any interval, and
 is answered in 7 cycles. Hits behind another can meet a forced read:
 
 * Once a target is overdue while its interval has not run out, the first
-  hit makes its target busy (at a bank row, a hit in that row's bank), and
+  hit makes its target busy (at a bank row, a hit in either bank), and
   the forced read acts in the next cycle. A target falls overdue so in an
   idle block above an interval of 508 for a tag set or 1,020 for a bank
   row, and at any interval after a burst of traffic that outlasts the

@@ -607,7 +607,7 @@ The RTL as built has these weaknesses.
   behind another. Once a target is overdue before its interval runs out
   (in an idle block at a large interval, or at any interval after a burst
   that outlasts the force period), the first hit makes its target busy (at
-  a bank row, a hit in that row's bank), and the forced read acts in the
+  a bank row, a hit in either bank), and the forced read acts in the
   next cycle. A later hit that meets the forced read's index slot, or its
   read or rewrite cycle at a bank row, waits one cycle for each, and so do
   the hits queued right behind it: at a tag set a hit one cycle behind the
@@ -631,7 +631,12 @@ The RTL as built has these weaknesses.
   reset, the first hit 532 cycles after the first ``req_ready``: a hit at
   n + 1 took 8, one at n + 2, n + 3 or n + 4 took 7; hits at n + 1 and
   n + 3 took 8 and 7; at n + 1 to n + 5, 8 each. The first hit took 7
-  cycles in every case. The bench has no case of these.
+  cycles in every case. A second probe (run record "Hits in either bank
+  behind a forced scrub read") sent the first hit, or every hit, of each
+  bank row case to the other bank than the due row's, and added hits at
+  n + 1 to n + 3 (8, 9 and 9): the latencies were the same in all three
+  ways, and the first hit forced the read in each. The bench has no case
+  of these.
 * A real mismatch that the comparator finds in the very cycle in which a
   second comparator injection inverts its bit, while the first injection's
   report still waits for ``fault_ready``, is dropped with that injection's
