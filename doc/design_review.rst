@@ -504,8 +504,9 @@ spares, and the size of the netlist edit.
        another can still meet the forced read, which is contention and
        is listed in the specification's Known weaknesses.
      - the bench's case of a lone request at a large interval in the
-       forced read's cycle, answered in 7 cycles, and the full-load scrub
-       bounds of ``test=scrub_force``
+       forced read's cycle, answered in 7 cycles, the full-load scrub
+       bounds of ``test=scrub_force``, and that run's cases of hits
+       behind a forced read, each hit's latency checked
    * - M4
      - The flow's routed and ECO databases carry no fill, because the
        finishing stage places it, and the timing ECO may add hold buffers.

@@ -525,7 +525,8 @@ is answered in 7 cycles. Hits behind another can meet a forced read:
   and then 9. Each step of the walk has one forced read, anywhere between
   the end of the force period and the interval, and it can delay several
   hits in this way. These latencies are those of a probe of the RTL,
-  which the specification gives under Known weaknesses.
+  which the specification gives under Known weaknesses, and the bench
+  checks them.
 
 At full load the request stream loses one cycle in 512 on average, so the
 sustained hit rate is about 32 x 511 / 512 = 31.94 bytes per cycle.

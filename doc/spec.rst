@@ -635,8 +635,9 @@ The RTL as built has these weaknesses.
   behind a forced scrub read") sent the first hit, or every hit, of each
   bank row case to the other bank than the due row's, and added hits at
   n + 1 to n + 3 (8, 9 and 9): the latencies were the same in all three
-  ways, and the first hit forced the read in each. The bench has no case
-  of these.
+  ways, and the first hit forced the read in each. The bench's
+  ``test=scrub_force`` checks twelve bank row cases and four tag set cases
+  of these (see Verification).
 * A real mismatch that the comparator finds in the very cycle in which a
   second comparator injection inverts its bit, while the first injection's
   report still waits for ``fault_ready``, is dropped with that injection's
@@ -1595,6 +1596,25 @@ On release 1.3's RTL the lockstep run reports ``3/01 2/38`` where it
 expects ``3/01 3/08 2/38``, and the latency run answers the hit taken
 2,002 cycles after the interval write, and the burst case's hit 8 cycles
 before the report, in 8 cycles.
+
+The bench now also checks, at the end of ``test=scrub_force``, the hits
+behind a forced scrub read that Known weaknesses lists. At bank rows (rows
+0 to 7 with a corrected error in both halves, interval 40 until the main
+copy's report of row 0, bank 0, then 2,000) twelve cases put a first hit
+1,200 to 1,475 cycles after the last report and one to five hits behind
+it, each in the due row's bank or in the other bank; every hit's latency
+(7, 8 or 9 cycles), the forced read's report 11 cycles after the first
+hit, and one report of each copy for each row read are checked. At tag
+sets four cases, each from its own reset at interval 600, check every
+hit's latency. With the scrubber's busy test narrowed by hand to a read in
+the target's own bank, the run fails: the forced read is reported 15
+cycles after a first hit in the other bank, and two hits answer in 7
+cycles where 8 are expected. Those cases came after release 1.4's record.
+With them (commit fce4664), the sign-off command's bench, coverage and
+mutants items passed with the record's figures (lines 100%, branches
+99.70%, mutants 29 of 30 and 18 of 20 in control logic, the same three
+survivors), and its gate-level runs passed 24 of 24 on release 1.4's
+synthesized and final netlists.
 
 Mutation testing by the sign-off command in the release 1.0 build caught
 29 of 30 mutants over all modules (97%, against a required 85%, with two

@@ -74,7 +74,34 @@ latencies are those of the earlier record and stay listed as contention.
 Open
 ----
 
-* The bench still has no case of these latencies; the probe's task stands
-  outside it.
+* The probe's task stands outside the bench; the bench's cases came
+  later (Bench case, below).
 * Mixed cases, with later hits split between the two banks, were not run
   beyond mode 1's first hit.
+
+Bench case
+----------
+
+The bench's ``test=scrub_force`` then gained both probes' cases as checks
+(commit fce4664): twelve bank row cases, four of them with hits split
+between the banks, each hit's latency, the forced read's report 11 cycles
+after the first hit and one report of each copy for each row read checked;
+and four tag set cases. In a Verilator build of the patched sources the
+run passed at seeds 1 to 3 (58 us of simulated time, 2.3 s). With the
+scrubber's busy test narrowed by hand to a read in the target's own bank,
+in a copy of the RTL, it failed: a first hit in the other bank left the
+forced read reported 15 cycles after n, and the case with hits at n + 1
+(due row's bank) and n + 3 (other bank) behind a first hit in the other
+bank answered both in 7 cycles where 8 are expected.
+
+On fce4664, ``signoff run --only lock,design,bench,mutants,coverage``
+passed (bench 15 of 15 items; lines 100%, branches 99.70%; mutants 29 of
+30 and 18 of 20 in control logic, with the three survivors that the README
+lists), and ``signoff run --only gatesim`` passed 24 of 24 runs on release
+1.4's synthesized and final netlists (layout of 51babef; the RTL is
+unchanged since), the new cases in each of them. Excerpt::
+
+    PASS  bench        15 of 15 items passed, 1448 s
+    PASS  coverage     3 of 3 items passed, 1454 s
+    PASS  mutants      2 of 2 items passed, 1703 s
+    PASS  gatesim      24 of 24 items passed, 1261 s

@@ -75,3 +75,4 @@ drc_seed4_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 4,,,,,0,,signoff 
 drc_seed5_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 5,,,,,0,,signoff --only drc --seed 5 on release 1.4's GDS; passed in 1430 s; two seeds at a time
 drc_seed6_51babef,runs/11_release_1_4.rst,release 1.4,drc seed 6,,,,,0,,signoff --only drc --seed 6 on release 1.4's GDS; passed in 1380 s; two seeds at a time
 probe_forced_read_banks,runs/13_forced_read_banks.rst,release 1.4 RTL,RTL probe,,,,,,,"bank rows with the first hit or every hit in the other bank than the due row's: the first hit forced the read in each case, latencies as with every hit in the due row's bank (8 at n+1 or n+3; n+1 to n+3: 8, 9, 9); seeds 1 to 3 alike"
+bench_forced_read_hits_fce4664,runs/13_forced_read_banks.rst,release 1.4 RTL,function checks,,,,,,,"bench with the hits behind a forced scrub read in test=scrub_force: signoff --only lock,design,bench,mutants,coverage passed (lines 100%, branches 99.70%, mutants 29/30 and 18/20, same survivors); --only gatesim passed 24/24 on 51babef's synthesized and final netlists"
